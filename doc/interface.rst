@@ -1,0 +1,404 @@
+Expander interface
+==================
+
+The expander turns broadcast-launch records into thread-group packets for the
+four shader arrays of one shader engine, counts the groups back as they
+retire, and frees each record in allocation order once all its groups have
+retired. This note gives everything that can be seen at the block's ports and
+registers. Cycle counts are core clock cycles (``clk``) unless stated.
+
+Ports
+-----
+
+Every valid/ready transfer happens at a rising ``clk`` edge with valid and
+ready both high. A source holds valid and its data until the transfer. The
+block's own valid outputs follow this rule too.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - clock
+     - use
+   * - ``clk``, ``rst_n``
+     - in
+     -
+     - core clock (800 MHz) and core reset, asserted low asynchronously
+   * - ``launch_valid``, ``launch_data[127:0]``
+     - in
+     - ``clk``
+     - launch descriptor
+   * - ``launch_ready``
+     - out
+     - ``clk``
+     - the block takes the descriptor
+   * - ``dispatchK_valid``, ``dispatchK_data[127:0]`` (K = 0 to 3)
+     - out
+     - ``clk``
+     - packet for shader array K
+   * - ``dispatchK_ready``
+     - in
+     - ``clk``
+     - shader array K takes the packet
+   * - ``retireK_valid``, ``retireK_slot[7:0]``, ``retireK_count[3:0]``
+     - in
+     - ``clk``
+     - retire notice from shader array K, never back-pressured
+   * - ``release_valid``, ``release_data[63:0]``
+     - out
+     - ``clk``
+     - released record
+   * - ``release_ready``
+     - in
+     - ``clk``
+     - the consumer takes the release
+   * - ``apb_clk``, ``apb_rst_n``
+     - in
+     -
+     - APB clock (100 MHz) and APB reset, asserted low asynchronously
+   * - ``apb_sel``, ``apb_enable``, ``apb_write``, ``apb_addr[11:0]``, ``apb_wdata[31:0]``
+     - in
+     - ``apb_clk``
+     - APB requester
+   * - ``apb_rdata[31:0]``, ``apb_ready``, ``apb_slverr``
+     - out
+     - ``apb_clk``
+     - APB completer
+   * - ``tap_tck``, ``tap_trst_n``, ``tap_tms``, ``tap_tdi``
+     - in
+     -
+     - IEEE 1149.1 test access port (TCK up to 50 MHz), TRST asserted low
+   * - ``tap_tdo``
+     - out
+     - ``tap_tck``
+     - test data out, changes on the falling edge of TCK
+   * - ``scan_en``, ``scan_mode``, ``scan_in[23:0]``
+     - in
+     -
+     - scan control and chain inputs, held low in functional operation
+   * - ``scan_out[23:0]``
+     - out
+     -
+     - chain outputs
+
+The three clocks are asynchronous to each other.
+
+Formats
+-------
+
+.. list-table:: Descriptor (``launch_data``) and packet (``dispatchK_data``)
+   :header-rows: 1
+
+   * - bits
+     - descriptor
+     - packet
+   * - [47:0]
+     - record pointer
+     - record pointer
+   * - [63:48]
+     - node
+     - node
+   * - [79:64], [95:80], [111:96]
+     - grid size x, y, z
+     - first group x, y, z of the packet
+   * - [119:112]
+     - reserved, must be zero
+     - slot
+   * - [122:120]
+     - reserved, must be zero
+     - groups in the packet minus one
+   * - [123]
+     - reserved, must be zero
+     - last packet of the record
+   * - [127:124]
+     - reserved, must be zero
+     - even parity
+
+Packet parity bit 124+k (k = 0, 1, 2) is the XOR of bits [32k+31:32k], and bit
+127 is the XOR of bits [123:96].
+
+``release_data`` carries the record pointer in [47:0] and the node in [63:48].
+
+Launch
+------
+
+A record has x·y·z groups. Each row of the grid (fixed y and z) is cut into
+P = ceil(x/8) packets of 8 consecutive groups in x, and the last packet of a
+row holds the remaining x − 8(P − 1) groups. A packet's first group x is a
+multiple of 8. A grid with a zero dimension has no groups.
+
+Each accepted record takes the next slot of a 256-slot ring. After a core
+reset the first record takes slot 0, then slot 1, and so on, wrapping from
+255 to 0. The slot is in flight from the cycle its descriptor is written,
+a few cycles after acceptance, until its release.
+
+``launch_ready`` is high only while all of these hold:
+
+- the core is out of reset and not held by BIST,
+- the core holds a complete configuration (see Configuration),
+- ``CONTROL.enable`` is set,
+- fewer records than ``SLOT_LIMIT`` are in flight, counting accepted records
+  that are not yet released,
+- the intake has room.
+
+A record whose reserved field [127:112] is not zero is a descriptor error. A
+record whose group count exceeds the group limit in force is a group-limit
+error. A record with a descriptor error counts only that error. Error records
+and records with no groups are sent no packets, take a slot, and are released
+in order like any other record.
+
+The intake takes at least one launch every 4 cycles when nothing else stops
+it.
+
+Dispatch
+--------
+
+The packets of all records form one stream: records in allocation order, and
+the packets of a record in the order of their first groups, x first, then y,
+then z. Every port receives its packets in stream order. Packets of one record
+are spread over the ports in any order, and the order between ports is free.
+Each packet is sent once, on exactly one port. The packet with bit 123 set is
+the last of its record in stream order.
+
+Each port has a 64-entry buffer, and ``dispatchK_valid`` and
+``dispatchK_data`` come from flops. A port whose array holds
+``dispatchK_ready`` low only fills its own buffer. Packets that cannot go to a
+full port go to the other ports, so with one port stalled the other three
+still receive up to three packets a cycle.
+
+The block generates ``LANES`` packets a cycle (a build parameter, 2 to 4).
+Records share a cycle, so no lane idles at a record boundary while the next
+record is known. With every port ready and records of 16 packets (32 x 4 x 1
+groups) presented one every 4 cycles, the block sends ``LANES`` x 8 groups
+every cycle once the first record is under way.
+
+Retire
+------
+
+A retire notice gives a slot and a count of 1 to 8 groups that have finished.
+Each port takes one notice a cycle and never refuses one.
+
+.. list-table:: Outcome of a notice
+   :header-rows: 1
+
+   * - notice
+     - outcome
+   * - count 0, or 9 to 15
+     - retire-count error, no other effect
+   * - count 1 to 8, slot not in flight
+     - stray-retire error, no other effect
+   * - count 1 to 8, slot in flight with at least that many groups left
+     - the count is taken off the record
+   * - count 1 to 8, slot in flight with fewer groups left, or already done
+     - the record has no groups left and is done; one retire-excess error
+
+Notices with the same slot that reach the ports in the same cycle are merged
+first and act as one notice with the sum of their counts. A merged notice
+that takes more groups than the record has left completes the record and
+counts one retire-excess error, whatever the number of notices merged. The
+same notices in different cycles act one after another, so the record
+completes with the first and the later ones count as excess, or as stray
+once the record is released.
+
+A notice that arrives within 4 cycles before or after its record's release
+counts either as excess or as stray. Every other notice falls clearly in one
+row of the table.
+
+A record is done when its last group has retired. Its done state is set
+within 4 cycles of the final notice reaching the port, whatever the other
+ports and slots do in those cycles.
+
+Release
+-------
+
+Records are released one at a time on ``release_valid`` in allocation order,
+whatever order they become done in, at up to one a cycle. A done record at
+the head of the order appears on ``release_valid`` within 16 cycles of the
+notice that completed it, while ``release_ready`` is high. The slot is free
+for a new record from its release on.
+
+Descriptor store
+----------------
+
+One single-port store holds the descriptors. Its users, in priority order,
+are the packet generator (one read per record), the intake (one write per
+record) and the release (one read per record). A record is never read before
+its descriptor is written, and its done state is set only once the descriptor
+is written, so a release never returns a stale descriptor. A burst of
+releases gives up one cycle to every launch and every generator read.
+
+Registers
+---------
+
+APB requests follow the AMBA APB protocol: a setup phase (``apb_sel`` high,
+``apb_enable`` low) and an access phase (both high) that ends in the cycle in
+which ``apb_ready`` is high. ``apb_ready``, ``apb_rdata`` and ``apb_slverr``
+come from flops, so every access has at least one wait state. Reads of core
+values take a handshake with the core clock and several further wait states.
+Addresses are byte addresses of 32-bit registers. Bits not listed read 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - domain
+     - fields
+   * - 0x000
+     - ``CONTROL``
+     - RW
+     - APB
+     - [0] enable, reset 0
+   * - 0x004
+     - ``SLOT_LIMIT``
+     - RW
+     - APB
+     - [8:0] most records in flight, 1 to 256, reset 256
+   * - 0x008
+     - ``GROUP_LIMIT_LO``
+     - RW
+     - APB
+     - [31:0] group limit bits [31:0], reset 0xFFFF_FFFF
+   * - 0x00C
+     - ``GROUP_LIMIT_HI``
+     - RW
+     - APB
+     - [15:0] group limit bits [47:32], reset 0xFFFF
+   * - 0x010
+     - ``STATUS``
+     - RO
+     - core
+     - [8:0] records in flight, [16] idle, [17] configuration loaded
+   * - 0x014
+     - ``RESET_STATUS``
+     - RO
+     - APB
+     - [0] core in reset, [1] functional core held by BIST
+   * - 0x020
+     - ``ERR_DESCRIPTOR``
+     - RO
+     - core
+     - descriptor errors
+   * - 0x024
+     - ``ERR_GROUP_LIMIT``
+     - RO
+     - core
+     - group-limit errors
+   * - 0x028
+     - ``ERR_STRAY``
+     - RO
+     - core
+     - stray-retire errors
+   * - 0x02C
+     - ``ERR_COUNT``
+     - RO
+     - core
+     - retire-count errors
+   * - 0x030
+     - ``ERR_EXCESS``
+     - RO
+     - core
+     - retire-excess errors
+   * - 0x034
+     - ``ERR_DISCARDED``
+     - RO
+     - core
+     - retire notices discarded while BIST holds the functional core
+   * - 0x040
+     - ``BIST_STATUS``
+     - RO
+     - core
+     - [0] running, [1] done, [2] pass, [28:16] fail bits
+
+A write to ``SLOT_LIMIT`` outside 1 to 256 ends with ``apb_slverr`` and
+changes nothing. A write to ``GROUP_LIMIT_LO`` is held and takes effect only
+with the next write to ``GROUP_LIMIT_HI``, which sets both words at once.
+Reads of the group limit return the limit in force. A write to a read-only
+register, or any access to an address not in the table, ends with
+``apb_slverr``, reads 0 and changes nothing.
+
+The error counters are 32 bits wide, stop at 0xFFFF_FFFF, and are cleared by
+the core reset only. Records in flight counts accepted records that are not
+yet released. Idle is set when no record is in flight and the intake is empty.
+
+Configuration
+-------------
+
+The configuration is ``CONTROL.enable``, ``SLOT_LIMIT`` and the group limit.
+The APB domain sends all of it to the core as one word after every change of
+any of these registers. The core keeps the last complete word it received and
+uses it for launches accepted from then on. Records already accepted keep
+their checks. A configuration change while records flow changes nothing for
+records in flight.
+
+The core loses its configuration in a core reset and asks for it again with a
+level that stays set until a complete word has arrived, however short the
+reset. ``STATUS[17]`` shows a loaded configuration. Until one has arrived,
+``launch_ready`` stays low.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - effect
+   * - core (``rst_n``)
+     - Every record in flight is dropped, the slot ring restarts at slot 0 and
+       the core's error counters and BIST result are cleared. During the reset
+       ``launch_ready``, ``dispatchK_valid`` and ``release_valid`` are low,
+       and retire notices are discarded without being counted. After it the
+       core asks for the configuration again, and ``launch_ready`` stays low
+       until it has arrived. The APB registers keep their values.
+   * - APB (``apb_rst_n``)
+     - The APB registers return to their reset values, and the core takes
+       them for launches accepted from then on (with enable 0, no further
+       launch is accepted). Records in flight are not affected. During the
+       reset ``apb_ready`` is low, so no access completes.
+   * - TAP (``tap_trst_n``)
+     - The TAP goes to Test-Logic-Reset with the IDCODE instruction, and the
+       core wrapper is in functional mode while ``tap_trst_n`` is low and
+       after it. The TAP is reset with TCK stopped and follows TMS from the
+       first rising TCK edge after the release. A BIST run in progress
+       finishes, and its result stays readable.
+
+Each reset is asserted asynchronously and released through a two-flop
+synchronizer in its own clock, so its logic leaves reset two or three of its
+clock cycles after the reset input rises. No port accepts a transfer while
+the logic behind it is in reset.
+
+An APB read of a core register during a core reset ends at once with
+``apb_slverr`` and reads 0. ``RESET_STATUS`` and the other APB-domain
+registers answer as usual during a core reset. An access in the first APB
+cycle after the APB reset, or a launch in the first core cycle after a core
+reset, is served as usual once ready is high.
+
+The shader arrays must be reset with the core. A notice for a group
+dispatched before a core reset would otherwise arrive after it and meet a
+reused slot.
+
+Test
+----
+
+The TAP, its instructions and the BIST run are described in the TAP and
+memory BIST notes.
+
+BIST runs March C- on all 13 memories. While it runs, and after it until the
+next core reset, the functional core is held in reset: ``launch_ready``,
+``dispatchK_valid`` and ``release_valid`` stay low, records in flight are
+dropped, and retire notices are discarded and counted in ``ERR_DISCARDED``.
+The core must be reset with ``rst_n`` after a run before it takes launches
+again, which also resets the shader arrays, so no notice from a group
+dispatched before the run can reach a new record. The result stays readable
+over the TAP and in ``BIST_STATUS`` until that reset. ``RESET_STATUS[1]``
+shows the hold.
+
+Every functional port bit of the launch, release, dispatch, retire and APB
+interfaces has a wrapper cell. In functional mode the cells are transparent.
+In internal test the input cells drive the core and the output cells capture
+it. In external test the output cells drive the ports and the input cells
+capture them. The TAP instruction selects the mode, and the cells shift
+through the 24 scan chains with ``scan_en`` high.

@@ -28,9 +28,6 @@ package expander_pkg;
   // replaced by flags.
   parameter int ROW_NO_PACKETS = 112;
 
-  parameter int PACKET_SLOT_LSB = 112;
-  parameter int PACKET_GROUPS_LSB = 120;
-  parameter int PACKET_LAST = 123;
   parameter int PACKET_PARITY_LSB = 124;
 
   // APB REGISTERS

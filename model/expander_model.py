@@ -1,0 +1,370 @@
+from collections import deque
+from dataclasses import dataclass
+from itertools import chain, zip_longest
+
+# REGISTER MAP
+CONTROL = 0x000
+SLOT_LIMIT = 0x004
+GROUP_LIMIT_LO = 0x008
+GROUP_LIMIT_HI = 0x00C
+STATUS = 0x010
+RESET_STATUS = 0x014
+ERR_DESCRIPTOR = 0x020
+ERR_GROUP_LIMIT = 0x024
+ERR_STRAY = 0x028
+ERR_COUNT = 0x02C
+ERR_EXCESS = 0x030
+ERR_DISCARDED = 0x034
+BIST_STATUS = 0x040
+
+ERROR_REGISTERS = {
+    ERR_DESCRIPTOR: "descriptor",
+    ERR_GROUP_LIMIT: "group_limit",
+    ERR_STRAY: "stray",
+    ERR_COUNT: "count",
+    ERR_EXCESS: "excess",
+    ERR_DISCARDED: "discarded",
+}
+
+# SIZES
+SLOTS = 256
+PORTS = 4
+GROUPS_PER_PACKET = 8
+WORD_MASK = 0xFFFF_FFFF
+GROUP_LIMIT_RESET = (1 << 48) - 1
+COLUMN_BITS = 14  # packet column sum in the generator
+ROW_BITS = 17     # y and z sums in the generator
+
+
+# FORMATS
+
+def bits(value, low, width):
+    return (value >> low) & ((1 << width) - 1)
+
+
+def parity(value):
+    return bin(value).count("1") & 1
+
+
+def descriptor(pointer, node, x, y, z, reserved=0):
+    return pointer | node << 48 | x << 64 | y << 80 | z << 96 | reserved << 112
+
+
+@dataclass(frozen=True)
+class Packet:
+    pointer: int
+    node: int
+    x: int
+    y: int
+    z: int
+    slot: int
+    groups: int
+    last: bool
+
+    @property
+    def data(self):
+        value = (self.pointer | self.node << 48 | self.x << 64 | self.y << 80
+                 | self.z << 96 | self.slot << 112 | (self.groups - 1) << 120
+                 | int(self.last) << 123)
+        for word in range(3):
+            value |= parity(bits(value, 32 * word, 32)) << (124 + word)
+        return value | parity(bits(value, 96, 28)) << 127
+
+
+def decode_packet(data):
+    words = [bits(data, 32 * word, 32) for word in range(3)] + [bits(data, 96, 28)]
+    if any(parity(word) != bits(data, 124 + index, 1) for index, word in enumerate(words)):
+        raise ValueError(f"packet parity error in {data:032x}")
+    return Packet(bits(data, 0, 48), bits(data, 48, 16), bits(data, 64, 16),
+                  bits(data, 80, 16), bits(data, 96, 16), bits(data, 112, 8),
+                  bits(data, 120, 3) + 1, bool(bits(data, 123, 1)))
+
+
+@dataclass
+class Record:
+    slot: int
+    pointer: int
+    node: int
+    x: int
+    y: int
+    z: int
+    error: str = None  # "descriptor", "group_limit" or None
+    remaining: int = 0
+    dropped: bool = False
+
+    @property
+    def groups(self):
+        return self.x * self.y * self.z
+
+    @property
+    def packets_per_row(self):
+        return (self.x + GROUPS_PER_PACKET - 1) // GROUPS_PER_PACKET
+
+    @property
+    def packet_count(self):
+        return 0 if self.error else self.packets_per_row * self.y * self.z
+
+    @property
+    def release_data(self):
+        return self.pointer | self.node << 48
+
+    def packet_at(self, column, y, z):
+        last_column = self.packets_per_row - 1
+        groups = min(GROUPS_PER_PACKET, self.x - GROUPS_PER_PACKET * column)
+        last = (column, y, z) == (last_column, self.y - 1, self.z - 1)
+        return Packet(self.pointer, self.node, GROUPS_PER_PACKET * column, y, z,
+                      self.slot, groups, last)
+
+    def packets(self):
+        if self.packet_count == 0:
+            return
+        for z in range(self.z):
+            for y in range(self.y):
+                for column in range(self.packets_per_row):
+                    yield self.packet_at(column, y, z)
+
+
+# TRANSACTION MODEL
+
+class Expander:
+
+    def __init__(self, lanes=4):
+        if lanes not in (2, 3, 4):
+            raise ValueError("LANES must be 2, 3 or 4")
+        self.lanes = lanes
+        self.records = []   # every accepted record, allocation order
+        self.releases = []  # released records, release order
+        self.release_ready = True
+        self.in_flight = deque()  # allocation order, head first
+        self.reset_apb()
+        self.reset_core()
+
+    # RESETS
+    def reset_apb(self):
+        self.enable = False
+        self.slot_limit = SLOTS
+        self.group_limit = GROUP_LIMIT_RESET
+        self.group_limit_low = GROUP_LIMIT_RESET & WORD_MASK  # held until the high word
+
+    def reset_core(self):
+        for record in self.in_flight:
+            record.dropped = True
+        self.in_flight = deque()
+        self.slots = {}
+        self.next_slot = 0
+        self.errors = dict.fromkeys(ERROR_REGISTERS.values(), 0)
+
+    def count_error(self, name):
+        self.errors[name] = min(self.errors[name] + 1, WORD_MASK)
+
+    # REGISTERS
+    def write(self, address, data):
+        """Return True where the access ends with apb_slverr."""
+        if address == CONTROL:
+            self.enable = bool(data & 1)
+        elif address == SLOT_LIMIT:
+            limit = bits(data, 0, 9)
+            if not 1 <= limit <= SLOTS:
+                return True
+            self.slot_limit = limit
+        elif address == GROUP_LIMIT_LO:
+            self.group_limit_low = data & WORD_MASK
+        elif address == GROUP_LIMIT_HI:
+            self.group_limit = bits(data, 0, 16) << 32 | self.group_limit_low
+        else:
+            return True
+        return False
+
+    def read(self, address):
+        """Return (data, slverr)."""
+        idle = not self.in_flight
+        values = {
+            CONTROL: int(self.enable),
+            SLOT_LIMIT: self.slot_limit,
+            GROUP_LIMIT_LO: self.group_limit & WORD_MASK,
+            GROUP_LIMIT_HI: self.group_limit >> 32,
+            STATUS: len(self.in_flight) | int(idle) << 16 | 1 << 17,
+            RESET_STATUS: 0,
+            BIST_STATUS: 0,
+        }
+        values.update((register, self.errors[name]) for register, name in ERROR_REGISTERS.items())
+        if address not in values:
+            return 0, True
+        return values[address], False
+
+    # LAUNCH
+    @property
+    def launch_ready(self):
+        return self.enable and len(self.in_flight) < self.slot_limit
+
+    def launch(self, data):
+        """Return the new record, or None while launch_ready is low."""
+        if not self.launch_ready:
+            return None
+
+        record = Record(self.next_slot, bits(data, 0, 48), bits(data, 48, 16),
+                        bits(data, 64, 16), bits(data, 80, 16), bits(data, 96, 16))
+        if bits(data, 112, 16):
+            record.error = "descriptor"
+        elif record.groups > self.group_limit:
+            record.error = "group_limit"
+        if record.error:
+            self.count_error(record.error)
+        else:
+            record.remaining = record.groups
+
+        self.next_slot = (self.next_slot + 1) % SLOTS
+        self.records.append(record)
+        self.in_flight.append(record)
+        self.slots[record.slot] = record
+        self.release_heads()
+        return record
+
+    # RETIRE
+    def retire(self, notices):
+        """Apply the notices (port, slot, count) of one cycle."""
+        ports = [port for port, _, _ in notices]
+        if len(set(ports)) != len(ports) or not set(ports) <= set(range(PORTS)):
+            raise ValueError(f"one notice per port per cycle, got ports {ports}")
+
+        merged = {}
+        for port, slot, count in notices:
+            if 1 <= count <= GROUPS_PER_PACKET:
+                merged[slot] = merged.get(slot, 0) + count
+            else:
+                self.count_error("count")
+
+        for slot, count in merged.items():
+            record = self.slots.get(slot)
+            if record is None:
+                self.count_error("stray")
+            elif count > record.remaining:
+                record.remaining = 0
+                self.count_error("excess")
+            else:
+                record.remaining -= count
+        self.release_heads()
+
+    # RELEASE
+    def set_release_ready(self, level):
+        self.release_ready = level
+        self.release_heads()
+
+    def release_heads(self):
+        while self.release_ready and self.in_flight and self.in_flight[0].remaining == 0:
+            record = self.in_flight.popleft()
+            del self.slots[record.slot]
+            self.releases.append(record)
+
+    # TRACES
+    def run(self, trace):
+        """Apply a trace and return one result per event.
+
+        Events are ("launch", data), ("retire", cycle, port, slot, count),
+        ("write", address, data), ("read", address), ("release_ready", level)
+        and ("reset", "core" or "apb"). The notices of one cycle must be
+        consecutive, and cycles must rise from one group to the next.
+        """
+        results = []
+        notices = []
+        last_cycle = None
+
+        def flush():
+            if notices:
+                self.retire(notices)
+                notices.clear()
+
+        for event in trace:
+            kind, arguments = event[0], event[1:]
+            if kind == "retire":
+                cycle = arguments[0]
+                if notices and cycle != last_cycle:
+                    flush()
+                if not notices and last_cycle is not None and cycle <= last_cycle:
+                    raise ValueError(f"retire cycle {cycle} after cycle {last_cycle}")
+                last_cycle = cycle
+                notices.append(arguments[1:])
+                results.append(None)
+                continue
+
+            flush()
+            if kind == "launch":
+                results.append(self.launch(*arguments))
+            elif kind == "write":
+                results.append(self.write(*arguments))
+            elif kind == "read":
+                results.append(self.read(*arguments))
+            elif kind == "release_ready":
+                results.append(self.set_release_ready(*arguments))
+            elif kind == "reset" and arguments == ("core",):
+                results.append(self.reset_core())
+            elif kind == "reset" and arguments == ("apb",):
+                results.append(self.reset_apb())
+            else:
+                raise ValueError(f"unknown event {event}")
+        flush()
+        return results
+
+    def stream(self):
+        return chain.from_iterable(record.packets() for record in self.records)
+
+    def cycles(self, share=True):
+        return lane_cycles(self.records, self.lanes, share)
+
+
+# LANE STREAM
+
+def lane_walk(records, lanes, lane, share=True, column_bits=COLUMN_BITS, row_bits=ROW_BITS):
+    """Packets of one lane, one per cycle, with None where the lane idles."""
+    column_mask = (1 << column_bits) - 1
+    row_mask = (1 << row_bits) - 1
+    start_lane = 0
+
+    for record in records:
+        total = record.packet_count
+        if total == 0:
+            continue
+        per_row = record.packets_per_row
+
+        # start position from the setup stage, past the grid if the lane has no packet
+        first = (lane - start_lane) % lanes
+        column, row = first % per_row, first // per_row
+        y, z = row % record.y, row // record.y
+        sent = 0
+
+        # advance by LANES packets with row and plane carries
+        while z < record.z:
+            yield record.packet_at(column, y, z)
+            sent += 1
+            column = (column + lanes) & column_mask
+            rows = 0
+            while column >= per_row:
+                column -= per_row
+                rows += 1
+            y = (y + rows) & row_mask
+            planes = 0
+            while y >= record.y:
+                y -= record.y
+                planes += 1
+            z = (z + planes) & row_mask
+
+        if share:
+            start_lane = (start_lane + total) % lanes
+        else:
+            yield from [None] * (-(-total // lanes) - sent)
+
+
+def lane_cycles(records, lanes, share=True, column_bits=COLUMN_BITS, row_bits=ROW_BITS):
+    """One tuple of LANES entries per cycle, with records always available."""
+    walkers = [lane_walk(records, lanes, lane, share, column_bits, row_bits)
+               for lane in range(lanes)]
+    return zip_longest(*walkers)
+
+
+def throughput(records, lanes, share=True):
+    """Return (cycles, groups per lane-cycle)."""
+    cycles = groups = 0
+    for cycle in lane_cycles(records, lanes, share):
+        cycles += 1
+        groups += sum(packet.groups for packet in cycle if packet)
+    return cycles, groups / (cycles * lanes)

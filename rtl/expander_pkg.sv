@@ -2,7 +2,7 @@
 package expander_pkg;
 
   // SIZE
-  parameter int LANES = 4;                 // generator packet lanes, 2 to 4
+  parameter int LANES = 2;                 // generator packet lanes, 2 to 4
   parameter int PORTS = 4;                 // shader arrays
   parameter int SLOTS = 256;               // in-flight records
   parameter int SLOT_BITS = 8;

@@ -25,17 +25,28 @@ module release_sequencer
   localparam int ENTRIES = 3;
 
   // RELEASE
-  logic advance;
+  // read_head is the next record to read from the store. head_ptr counts the
+  // records taken at the port, so a record waiting in the output stage still
+  // counts as in flight for the slot limit.
+  logic                advance;
+  logic [PTR_BITS-1:0] read_head;
 
   assign advance       = store_rd_grant;
   assign release_clear = advance;
-  assign release_slot  = head_ptr[SLOT_BITS-1:0];
-  assign store_rd_slot = head_ptr[SLOT_BITS-1:0];
+  assign release_slot  = read_head[SLOT_BITS-1:0];
+  assign store_rd_slot = read_head[SLOT_BITS-1:0];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_head <= '0;
+    else if (advance)
+      read_head <= read_head + PTR_BITS'(1);
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n)
       head_ptr <= '0;
-    else if (advance)
+    else if (release_valid & release_ready)
       head_ptr <= head_ptr + PTR_BITS'(1);
   end
 
@@ -48,8 +59,8 @@ module release_sequencer
   logic                 done_head;
   logic                 done_next;
 
-  assign slot_next  = head_ptr[SLOT_BITS-1:0] + SLOT_BITS'(1);
-  assign slot_after = head_ptr[SLOT_BITS-1:0] + SLOT_BITS'(2);
+  assign slot_next  = read_head[SLOT_BITS-1:0] + SLOT_BITS'(1);
+  assign slot_after = read_head[SLOT_BITS-1:0] + SLOT_BITS'(2);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -59,7 +70,7 @@ module release_sequencer
       done_head <= done[slot_next];
       done_next <= done[slot_after];
     end else begin
-      done_head <= done[head_ptr[SLOT_BITS-1:0]];
+      done_head <= done[read_head[SLOT_BITS-1:0]];
       done_next <= done[slot_next];
     end
   end
@@ -132,8 +143,8 @@ module release_sequencer
   logic room;
   logic request_next;
 
-  assign head_read    = head_ptr != read_ptr;
-  assign next_read    = (head_ptr + PTR_BITS'(1)) != read_ptr;
+  assign head_read    = read_head != read_ptr;
+  assign next_read    = (read_head + PTR_BITS'(1)) != read_ptr;
   assign room         = ~entry_valid_next[ENTRIES-1] & ~(entry_valid_next[ENTRIES-2] & advance);
   assign request_next = room & (advance ? (done_next & next_read) : (done_head & head_read));
 

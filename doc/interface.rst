@@ -193,8 +193,11 @@ Each port takes one notice a cycle and never refuses one.
    * - count 1 to 8, slot in flight with fewer groups left, or already done
      - the record has no groups left and is done; one retire-excess error
 
-Notices with the same slot that reach the ports in the same cycle are merged
-first and act as one notice with the sum of their counts. A merged notice
+Each notice is checked alone first: every notice with a bad count counts one
+retire-count error, and every notice for a slot not in flight counts one
+stray-retire error. The remaining notices with the same slot that reach the
+ports in the same cycle are merged and act as one notice with the sum of
+their counts. A merged notice
 that takes more groups than the record has left completes the record and
 counts one retire-excess error, whatever the number of notices merged. The
 same notices in different cycles act one after another, so the record
@@ -275,7 +278,7 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0.
      - ``RESET_STATUS``
      - RO
      - APB
-     - [0] core in reset, [1] functional core held by BIST
+     - [0] core in reset, [1] functional core in reset (core reset or BIST hold)
    * - 0x020
      - ``ERR_DESCRIPTOR``
      - RO
@@ -312,12 +315,18 @@ Addresses are byte addresses of 32-bit registers. Bits not listed read 0.
      - core
      - [0] running, [1] done, [2] pass, [28:16] fail bits
 
-A write to ``SLOT_LIMIT`` outside 1 to 256 ends with ``apb_slverr`` and
-changes nothing. A write to ``GROUP_LIMIT_LO`` is held and takes effect only
-with the next write to ``GROUP_LIMIT_HI``, which sets both words at once.
-Reads of the group limit return the limit in force. A write to a read-only
+A write to ``SLOT_LIMIT`` whose 32-bit value lies outside 1 to 256 ends with
+``apb_slverr`` and changes nothing. A write to ``GROUP_LIMIT_LO`` is held and
+takes effect only with the next write to ``GROUP_LIMIT_HI``, which sets the
+limit to the high word written and the last low word written (0xFFFF_FFFF
+after an APB reset). Reads of the group limit return the limit in force.
+Write bits outside the listed fields are ignored. A write to a read-only
 register, or any access to an address not in the table, ends with
 ``apb_slverr``, reads 0 and changes nothing.
+
+A record exceeds the group limit when its count is strictly greater than the
+limit. The limit in force is the one the core holds when the record leaves
+the group-count pipeline, at least 4 cycles after acceptance.
 
 The error counters are 32 bits wide, stop at 0xFFFF_FFFF, and are cleared by
 the core reset only. Records in flight counts accepted records that are not
@@ -354,10 +363,12 @@ Resets
        core asks for the configuration again, and ``launch_ready`` stays low
        until it has arrived. The APB registers keep their values.
    * - APB (``apb_rst_n``)
-     - The APB registers return to their reset values, and the core takes
-       them for launches accepted from then on (with enable 0, no further
-       launch is accepted). Records in flight are not affected. During the
-       reset ``apb_ready`` is low, so no access completes.
+     - The APB registers return to their reset values. The core keeps the
+       configuration it holds until the APB domain has left reset and sent
+       it the reset values, a few APB cycles later, and uses those for
+       launches accepted from then on (with enable 0, no further launch is
+       accepted). Records in flight are not affected. During the reset
+       ``apb_ready`` is low, so no access completes.
    * - TAP (``tap_trst_n``)
      - The TAP goes to Test-Logic-Reset with the IDCODE instruction, and the
        core wrapper is in functional mode while ``tap_trst_n`` is low and
@@ -370,8 +381,9 @@ synchronizer in its own clock, so its logic leaves reset two or three of its
 clock cycles after the reset input rises. No port accepts a transfer while
 the logic behind it is in reset.
 
-An APB read of a core register during a core reset ends at once with
-``apb_slverr`` and reads 0. ``RESET_STATUS`` and the other APB-domain
+An APB read of a core register during a core reset, or after it until the
+core has its configuration again, ends at once with ``apb_slverr`` and
+reads 0. ``RESET_STATUS`` and the other APB-domain
 registers answer as usual during a core reset. An access in the first APB
 cycle after the APB reset, or a launch in the first core cycle after a core
 reset, is served as usual once ready is high.

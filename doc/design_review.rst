@@ -1,0 +1,204 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had only the
+requirements and the plan, and a second time later from the plan and the
+requirements alone. Each row gives a failing case that the review showed, its
+severity, the fix now in the design (or the reason for none) and the bench
+run, model test or flow run that covers it. Bench runs are named by their
+``+test`` argument. Model tests are in ``model/test_expander_model.py``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - high
+     - At three lanes, records of 16 packets take 6 cycles each (3+3+3+3+3+1),
+       which gives 7.1 groups a lane-cycle instead of 8.
+     - Lanes left idle in a record's last cycle take the next record's first
+       packets. The start lane of each record comes from its setup stage.
+     - ``workload`` (``FIGURE groups_per_cycle``, goal of 8 groups a
+       lane-cycle), the lane-stream model tests at LANES = 2, 3 and 4, and
+       the generator's own stream check at all three lane counts.
+   * - R2
+     - high
+     - Final notices for slots 0, 4, 8 and 12 (one bank) in one cycle: with a
+       read-modify-write a cycle in the bank, the fourth done bit comes at
+       cycle 9, and a stream of initial counts builds a backlog that never
+       drains.
+     - The done decision is made in flops from each slot's low 13 bits and a
+       high-is-zero flag. The banks hold count bits [47:12] and serve borrows
+       in round-robin order. The plan derives the borrow bound (76 cycles of
+       service against 127 of margin).
+     - ``stall`` (four same-bank final notices, release within the bound),
+       ``borrow`` (a crowded bank).
+   * - R3
+     - medium
+     - Eight buffer macros at 3 mW on the south band give 3.25 W/mm² before
+       logic. Scaled from a sparse grid, the drop is 2.6 % against 2.4 %.
+     - The grid is designed for the local density, with macro grids over
+       every SRAM and M8/M9 straps under the bump pattern. Static IR is
+       analysed at the floorplan before the outline is fixed.
+     - Early IR at the floorplan (run flow-05: 0.50 %), sign-off ``ir``.
+   * - R4
+     - medium
+     - Record A in slot 0 with packets out, a core reset, and record B in
+       slot 0 right after: A's notices drive B to zero and B is released
+       early.
+     - The shader arrays are reset with the core. The interface and
+       integration notes state the rule, and a notice for a free slot counts
+       as stray.
+     - ``resets`` (core reset in mid-traffic, the bench's arrays drop their
+       groups, launch in the first cycle after).
+   * - R5
+     - medium
+     - ``dispatch2_ready`` low for 200 cycles: port 2's buffer fills, the
+       generator holds, and the other three arrays idle.
+     - The crossbar grants as many packets as ports have space. A packet that
+       is not granted waits in its lane's park register, and the generator
+       holds only while more packets are parked than ports have space.
+     - ``stall`` (one array stalled, the others keep receiving
+       min(LANES, 3) packets a cycle).
+   * - R6
+     - high
+     - A release burst holds the store port, a record with no groups is
+       launched into slot 60, its done bit is set before its row is written,
+       and the release reads a stale row.
+     - The intake's write ranks above the release read, the initial count or
+       done bit is set only in the write's grant cycle, and the readers follow
+       the written pointer.
+     - ``stall`` (release burst with zero-size and oversize launches during
+       it, checking ``release_data``).
+   * - R7
+     - high
+     - At power-up with ``tap_trst_n`` low and TCK stopped the TAP is never
+       reset, and after the release a synchronizer swallows the first TMS
+       edges.
+     - TRST resets the TAP controller, the instruction register and the
+       wrapper mode asynchronously, with no synchronizer. The wrapper is
+       functional while TRST is low.
+     - ``tap`` and ``resets`` (TRST with TCK stopped, Shift-IR on the first
+       edges after the release), the four-state reset check.
+   * - R8
+     - high
+     - BIST started with records in flight puts March data on the dispatch
+       and release ports and sets done bits from pattern counts.
+     - The functional core is held in reset while BIST runs, with the ports
+       closed and the notices discarded and counted.
+     - ``bist`` (started in mid-traffic, no port transfer during it, pass,
+       status over APB, correct traffic after the core reset).
+   * - R9
+     - medium
+     - A launch in the first cycle after a core reset is checked against
+       default or unknown limits, and a two-word group-limit change leaves a
+       limit of 0 for about 24 cycles.
+     - One held configuration word with one request, the high-word write
+       commits the group limit, and a loaded flag holds ``launch_ready`` low
+       after a core reset.
+     - ``resets`` (non-default limits, core reset, launch in the first cycle
+       after, group limit changed in mid-traffic), ``errors``.
+   * - R10
+     - medium
+     - A grid of 8 x 65,535 x 2 (P = 1): y + 4 wraps in 16 bits, so rows are
+       sent twice or never, and x = 65,535 gives P = 8,192, over 13 bits.
+     - 14-bit column and 17-bit y and z sums compared through the adder
+       carry-out, P in 14 bits.
+     - ``large`` and the model's wide-grid tests at LANES = 2, 3 and 4.
+   * - R11
+     - high
+     - Sign-off adds the macro power of the specification to each macro's
+       Liberty power, so it would count about 95 mW of macros against 41.
+     - The sign-off configuration gives both macros a Liberty view made at
+       run time from the kit's, with the same timing and no power tables.
+     - Sign-off ``power`` and ``ir``, ``make macro-libs``.
+   * - R12
+     - medium
+     - The throughput goal allowed 3 % below lanes x 8 groups, and a cells
+       ceiling of twice the estimate lets synthesis grow freely.
+     - The goal is at least 8 groups a lane-cycle. The size target is met by
+       setting ``LANES`` from the measured count and correcting the planned
+       size, never by the ceiling.
+     - Sign-off ``goals``, the cell counts in run lanes-01.
+   * - R13
+     - medium
+     - The size table undercounted the refcount and the hold buffers on the
+       macro inputs.
+     - ``LANES`` was set from the first synthesis and placement counts, and
+       the size table was corrected to the measured counts (run lanes-01).
+     - Run lanes-01.
+   * - R14
+     - low
+     - On the east side a 12 µm band, a 28 µm regfile and the 84 µm store
+       take 124 µm of a 117 µm core.
+     - No buffer macro sits under the store. The four buffer pairs lie west
+       of it, with the pins of each pair facing a shared channel.
+     - ``scripts/check_floorplan.py`` (overlap, halos, orientation) and the
+       layout picture.
+   * - R15
+     - medium
+     - A 32x16 product and a 48-bit add in one stage use about 1,200 of
+       1,250 ps in LVT and fail in RVT.
+     - The group count and limit compare take four pipeline stages, which
+       cost no throughput at one launch every 4 cycles.
+     - Placed and routed timing at SS (runs/).
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - S1
+     - high
+     - Record A's groups are still running when the TAP starts BIST. BIST
+       drops A but ``rst_n`` does not move, so the arrays keep running. Record
+       B takes slot 0 after the run, and A's late notices complete B early.
+     - After a BIST run the functional core stays in reset until the next
+       core reset, which also resets the arrays. The result stays readable
+       until then.
+     - ``bist`` (late notices after the run count as stray, never against a
+       new record).
+   * - S2
+     - high
+     - A core reset of 2 cycles falls between two APB clock edges, the APB
+       side never sees it and never resends the configuration, and
+       ``launch_ready`` stays low for good.
+     - The core raises a "configuration needed" level in reset and clears it
+       only when a complete word has arrived. The APB side sends the word
+       whenever it sees that level.
+     - ``resets`` (2-cycle core reset, ``launch_ready`` returns).
+   * - S3
+     - medium
+     - Slot 9 has 8 groups left, and two notices of 8 arrive in one cycle.
+       The merged delta of 16 takes the count below zero, and the outcome for
+       the record was not defined.
+     - A merged delta larger than the remaining count completes the record
+       and counts one excess error, the same as the two notices one cycle
+       apart.
+     - ``errors`` and the model's retire outcome tests.
+   * - S4
+     - high
+     - A slot's first borrow is served before the intake's write of the
+       slot's high count, so the bank hands out the previous record's high
+       part and the count ends 4,096 too high.
+     - The intake's high-part write has priority over borrows in its bank
+       and is complete before the written pointer lets the generator read the
+       record. Borrows of a slot are blocked while its write is in the bank
+       pipeline.
+     - ``borrow`` (a new 8,192-group record in a bank with 63 waiting
+       borrows completes exactly at its last group).

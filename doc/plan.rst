@@ -1,0 +1,293 @@
+Expander plan
+=============
+
+The expander takes broadcast-launch records for one shader engine, turns each
+record's 3-D grid into packets of up to eight thread groups for the engine's
+four shader arrays, and holds the record until every group has retired. It
+then frees the records in allocation order. The block is built in ASAP7 at
+800 MHz as one flat hardened level of about 50,000 placed cells and 13 SRAM
+macros, with full scan, a 1500-style core wrapper, March C- memory BIST and an
+IEEE 1149.1 TAP. The GPU carries eight copies, so area counts.
+
+This note is the specification of the implementation. What is seen at the
+ports and registers is given in the interface note, and the TAP and BIST in
+the TAP and memory BIST notes.
+
+Data flow
+---------
+
+Records enter on the north edge, packets leave on the south edge and the
+retire notices come back from the south. Every path that crosses the die has
+a register at each end.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - launch intake
+     - ``launch_intake``
+     - skid register, group count in four stages, slot allocation, store write
+   * - store port
+     - ``store_arbiter``, ``sram_descriptor``
+     - one 256x128 single-port store, three users by priority
+   * - index generator
+     - ``index_generator``
+     - prefetch of two records, ``LANES`` packet positions a cycle
+   * - packet builder
+     - ``packet_builder``
+     - one register stage forming each lane's 128-bit packet with parity
+   * - crossbar
+     - ``dispatch_crossbar``
+     - grants to ports with space, one park register a lane
+   * - dispatch buffers
+     - ``dispatch_buffer`` (4), ``sram_regfile`` (8)
+     - 64-entry FIFO a port in two 64x64 regfiles, flop output stage
+   * - retire merge
+     - ``retire_merge``
+     - port registers, error checks, merge of notices with equal slots
+   * - refcount
+     - ``refcount_slots``, ``refcount_bank`` (4), ``sram_regfile`` (4)
+     - low counts and done bits in flops, high counts in four banks
+   * - release sequencer
+     - ``release_sequencer``
+     - in-order release, two-entry output stage
+   * - registers
+     - ``apb_registers``, ``core_registers``
+     - APB registers, configuration transfer, status and error counters
+   * - test
+     - ``tap_controller``, ``mbist_controller``, ``wrapper_bank``
+     - TAP, March C- BIST, wrapper cells
+   * - wrappers
+     - ``synchronizer``, ``reset_synchronizer``, ``clock_gate``
+     - every crossing, reset release and gated clock
+
+Launch intake
+~~~~~~~~~~~~~
+
+A two-entry skid register takes the descriptor, so ``launch_ready`` comes from
+a flop. The group count x·y·z is 48 bits wide (65,535³ < 2⁴⁸) and takes four
+pipeline stages: a 16x16 product, a 32x16 partial-product tree, the 48-bit
+carry-propagate add, and the compare against the group limit. A launch comes
+at most once every 4 cycles in the sustained workload, so the depth costs no
+throughput. The intake then asks for the store's write port. In the cycle the
+write is granted it sets the slot's initial count, or its done bit for a
+record with no packets. The written pointer, which the generator follows,
+advances for that record only ``INIT_LATENCY`` (4) cycles later, once the
+slot's bank has written the high part of the count.
+
+Index generator
+~~~~~~~~~~~~~~~
+
+The generator reads descriptor rows in allocation order into a two-entry
+prefetch queue and skips rows marked as sending no packets. A setup stage
+computes each record's constants: packets per row P = ceil(x/8) in 14 bits,
+the width of a row's last packet, the quotient and remainder of ``LANES`` by P
+for P < ``LANES``, a small table for y sizes below ``LANES``, and the packet
+count modulo ``LANES``.
+
+Each lane holds its own position (packet column, y, z and queue entry) and
+moves on by ``LANES`` packets a cycle. No lane waits on another, so the
+one-cycle loop is one compare-and-increment chain. The column sum is 14 bits,
+and the y and z sums are 17 bits, compared through the adder carry-out, so
+that y = 65,535 plus 4 does not wrap.
+
+Records share a cycle. A record that is queued behind the head before the
+head's last cycle starts at lane (s + N) mod ``LANES``, where s is the head's
+start lane and N its packet count, so lanes left idle in the head's last
+cycle take its first packets. Within a cycle the lanes then carry the stream
+in lane order. A record that arrives after lanes have already run past the
+head starts at lane 0 in the cycle after the head ends.
+
+Packet builder and crossbar
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+One register stage forms each lane's packet. The crossbar takes the parked
+packets first and then the new ones, each group in lane order, and gives the
+k-th of them to the k-th port with space, counted from a pointer that turns by
+the number granted. A packet that is not granted waits in its lane's park
+register. The generator and builder hold only while more packets are parked
+than there are ports with space, a compare of registered counts, so a stalled
+array never stops the other three. Because the packets not granted are always
+the youngest, grants leave in stream order and every port keeps stream order.
+
+Dispatch buffers
+~~~~~~~~~~~~~~~~
+
+Each port's buffer is a FIFO in two ``fakeregfile_64x64``, bits [63:0] in one
+and [127:64] in the other, behind an input register and ahead of a two-entry
+flop output stage. ``dispatchK_valid`` and the data come from flops, and a
+stream of one packet a cycle passes without bubbles. The space flag is a
+flop that counts every write up to the previous cycle.
+
+Refcount
+~~~~~~~~
+
+Four notices for four slots of one bank can arrive every cycle and cannot be
+refused, while a bank does one access a cycle. So the done decision is made in
+flops. Each slot keeps the low 13 bits of its remaining count and a flag that
+says the rest is zero. The bank (slot mod 4) holds count bits [47:12].
+
+- A count below 8,192 goes into the low part with the flag set.
+- A count of 8,192 or more starts with a low part of 4,096 plus its low 12
+  bits, and the bank holds C[47:12] − 1.
+- The merge stage adds the counts of notices with equal slots, so each slot
+  sees at most one delta of at most 32 a cycle. The delta is taken off the low
+  part in the next cycle, and the done bit is set when the low part is zero
+  with the flag set.
+- A delta larger than the remaining count can only meet a slot whose flag is
+  set. It sets the low part to zero and the done bit, and counts one excess
+  error.
+- When a low part falls below 4,096 while the flag is clear, the slot asks its
+  bank for a borrow. The bank reads the high part, subtracts one, writes it
+  back, and the slot adds 4,096 and takes the new flag.
+- The intake's high-part write has priority over borrows in its bank, so a
+  slot's first borrow can never read the high part of the slot's previous
+  record.
+
+Release sequencer
+~~~~~~~~~~~~~~~~~
+
+A head pointer follows the ring. The done bits of the head and the next slot
+are registered one cycle ahead, so the 256-to-1 multiplexer is not in the
+release loop. A record is released once it is done and the generator has read
+its row. The release reads the record pointer and node from the store into a
+two-entry output stage, and frees the slot in the cycle the read is granted.
+
+Registers and crossings
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration (enable, slot limit, group limit) crosses from the APB
+domain to the core as one held word with a four-phase request. The core
+raises a "configuration needed" level in reset and clears it only when a
+complete word has been captured, so even a reset shorter than one APB cycle
+leads to a new transfer. Reads of core values use a second four-phase
+handshake with held address and data. The core-in-reset and BIST-hold levels
+come from core flops and are synchronized in the APB domain. BIST start is a
+level from the TAP, synchronized in the core. BIST status goes to the TAP as
+synchronized running and done bits, with pass and fail bits that are captured
+only while done is high and therefore stable. The wrapper mode is static while
+a test runs.
+
+Store port budget
+-----------------
+
+Every record uses the store three times: the generator's read, the intake's
+write and the release read. At one launch every 4 cycles this is three
+quarters of the port. The users rank generator read, intake write, release
+read. A burst of releases therefore gives up one cycle to every launch and
+every generator read, and a launch waits at most one cycle behind a generator
+read.
+
+Borrow bound
+------------
+
+A low part falls below 4,096 by at most 32 in one cycle, so it holds at least
+4,064 when its slot asks for a borrow. Four ports of eight groups take at most
+32 groups a cycle from one slot, so the low part lasts at least 127 cycles.
+
+A bank serves one operation a cycle. A request waits for at most the 63 other
+slots of the bank in round-robin order, plus the intake's high-part writes,
+which have priority. The store port allows at most one record every 3 cycles,
+and consecutive records go to different banks, so a bank sees at most one
+intake write every 12 cycles. The wait W then satisfies W ≤ 64 + W/12 + 1,
+which gives W ≤ 71 cycles. With the request register and the three-stage bank
+pipeline the borrow arrives within 76 cycles, well inside 127. After the
+borrow the low part is at least 4,064 − 76·32 + 4,096 > 4,096, so a slot never
+asks again before its previous borrow has landed.
+
+Widths
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - range
+     - bits
+   * - grid size x, y, z
+     - 0 to 65,535
+     - 16
+   * - groups of a record
+     - 0 to 65,535³
+     - 48
+   * - packets per row P
+     - 1 to 8,192
+     - 14
+   * - column sum c + ``LANES``
+     - below 8,196
+     - 14
+   * - y and z sums
+     - below 65,540
+     - 17
+   * - merged delta
+     - 1 to 32
+     - 6
+   * - low part of a count
+     - 0 to 8,191
+     - 13
+   * - high part of a count
+     - count bits [47:12]
+     - 36
+   * - records in flight
+     - 0 to 256
+     - 9
+   * - ring pointers
+     - slot and wrap bit
+     - 9
+   * - error counters
+     - saturating, up to 4 a cycle
+     - 32
+
+Clocking and resets
+-------------------
+
+There are three clocks: ``core_clk`` on ``clk`` at 1.25 ns, ``apb_clk`` at
+10 ns and ``tap_clk`` on ``tap_tck`` at 20 ns, asynchronous to each other in
+``func`` and ``mbist``. In ``shift``, ``capture`` and ``extest`` the tester
+drives ``clk`` and ``apb_clk`` at 10 ns from one source, so the two are timed
+together and a chain that changes between them has a lockup latch. The
+wrapper cells run on gated copies of ``clk`` and ``apb_clk`` that are enabled
+in a wrapper test or while scan shifts.
+
+The core and APB resets are asserted asynchronously and released through a
+two-flop reset synchronizer. Behind it every register is reset synchronously,
+and only control state is reset. In the scan modes ``scan_mode`` bypasses the
+synchronizers, so the resets come from the ports. The functional core's reset
+is the core reset or the BIST hold. The TAP's controller, instruction register
+and wrapper mode are reset asynchronously by ``tap_trst_n``.
+
+Floorplan
+---------
+
+The outline is a 3:2 rectangle at 56 % utilization (standard cells and
+macros over the core area), fixed at RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - south band
+     - dispatch and retire pins and their wrapper cells, port registers and
+       output stages, in four array groups
+   * - above it
+     - each array's two buffer macros over its pin group, the left one
+       mirrored so the pins of a pair face a shared channel
+   * - centre south
+     - retire merge, the slots' low counts and done bits, the four refcount
+       banks in a row
+   * - centre
+     - index generator and crossbar, fed from the north and feeding the
+       buffers
+   * - north west
+     - launch pins, wrapper cells and intake
+   * - north east
+     - descriptor store against the north and east edges, release sequencer,
+       release pins
+   * - west strip
+     - APB, TAP, BIST controller, scan pins and the crossings
+
+Signals route on M1 to M7. M8 and M9 carry power, with the bumps on a 50 um
+grid on M9.

@@ -250,11 +250,11 @@ class Netlist:
                 stages.append((inst, "flop", inverted))
             elif pin == "D" and cell == lockup_cell:
                 stages.append((inst, "lockup", inverted))
-            elif pin == "A" and depth < 8 and re.match(r"(BUF|HB|INV)", cell):
+            elif pin == "A" and depth < 8 and re.match(r"(BUF|HB|INV|CKINV|CKBUF)", cell):
                 output = self.pin_net.get((inst, "Y"))
                 if output:
                     stages += self.chain_stages(output, lockup_cell, scan_out,
-                                                inverted != cell.startswith("INV"), depth + 1)
+                                                inverted != bool(re.match(r"(INV|CKINV)", cell)), depth + 1)
         return stages
 
     def flop_clock(self, inst):
@@ -269,7 +269,7 @@ class Netlist:
             if driver is None or driver[0] == "PIN":
                 return False
             source, _ = driver
-            if re.match(r"(BUF|INV|HB)", self.cell(source)):
+            if re.match(r"(BUF|INV|HB|CKINV|CKBUF)", self.cell(source)):
                 net = self.pin_net.get((source, "A"))
                 continue
             if (source, "CLK") not in self.pin_net:

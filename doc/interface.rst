@@ -216,10 +216,18 @@ Release
 -------
 
 Records are released one at a time on ``release_valid`` in allocation order,
-whatever order they become done in, at up to one a cycle. A done record at
-the head of the order appears on ``release_valid`` within 16 cycles of the
-notice that completed it, while ``release_ready`` is high. The slot is free
-for a new record from its release on.
+whatever order they become done in, at up to one a cycle. The release reads
+each record's pointer and node from the descriptor store, behind the
+generator's reads and the intake's writes (see Descriptor store). A done
+record appears on ``release_valid`` within 8 cycles of the later of two
+events, the notice that completed it reaching the port and the transfer of
+the record before it, plus one cycle for each generator read or intake write
+in that time. There are at most two such accesses for each record accepted,
+and none while no launch arrives. ``release_ready`` is taken to be high in
+that time. A record counts as in flight until its transfer on the release
+port, and its slot is free for a new record from then on. A launch and a
+release at the same edge leave the count unchanged, so ``launch_ready`` can
+be high at that edge with as many records in flight as ``SLOT_LIMIT``.
 
 Descriptor store
 ----------------
@@ -338,7 +346,9 @@ Configuration
 The configuration is ``CONTROL.enable``, ``SLOT_LIMIT`` and the group limit.
 The APB domain sends all of it to the core as one word after every change of
 any of these registers. The core keeps the last complete word it received and
-uses it for launches accepted from then on. Records already accepted keep
+uses it for launches accepted from then on. A new word is in force in the
+core at most 40 core cycles after the access phase of the write that changed
+it ends, provided no earlier transfer is still in progress. Records already accepted keep
 their checks. A configuration change while records flow changes nothing for
 records in flight.
 
@@ -379,11 +389,13 @@ Resets
 Each reset is asserted asynchronously and released through a two-flop
 synchronizer in its own clock, so its logic leaves reset two or three of its
 clock cycles after the reset input rises. No port accepts a transfer while
-the logic behind it is in reset.
+the logic behind it is in reset. Outputs reach their reset values from the
+second ``clk`` edge after ``rst_n`` falls. A retire notice in the three cycles
+after ``rst_n`` rises is either discarded or counted as stray.
 
 An APB read of a core register during a core reset, or after it until the
-core has its configuration again, ends at once with ``apb_slverr`` and
-reads 0. ``RESET_STATUS`` and the other APB-domain
+core has its configuration again, ends after one wait state with
+``apb_slverr`` and reads 0. ``RESET_STATUS`` and the other APB-domain
 registers answer as usual during a core reset. An access in the first APB
 cycle after the APB reset, or a launch in the first core cycle after a core
 reset, is served as usual once ready is high.
@@ -406,7 +418,7 @@ The core must be reset with ``rst_n`` after a run before it takes launches
 again, which also resets the shader arrays, so no notice from a group
 dispatched before the run can reach a new record. The result stays readable
 over the TAP and in ``BIST_STATUS`` until that reset. ``RESET_STATUS[1]``
-shows the hold.
+shows the hold. ``ERR_DISCARDED`` counts every notice, before any merge.
 
 Every functional port bit of the launch, release, dispatch, retire and APB
 interfaces has a wrapper cell. In functional mode the cells are transparent.
@@ -414,3 +426,9 @@ In internal test the input cells drive the core and the output cells capture
 it. In external test the output cells drive the ports and the input cells
 capture them. The TAP instruction selects the mode, and the cells shift
 through the 24 scan chains with ``scan_en`` high.
+
+An input cell drives the core from what it last captured, which is unknown
+after power-up. Internal test is therefore entered with the ports still and
+the cells loaded by scan, or from external test. The APB output cells add a
+register to ``apb_ready`` in the test modes, so APB accesses are not used
+while the wrapper is in a test mode.

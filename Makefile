@@ -1,0 +1,80 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.DEFAULT_GOAL := synth
+
+# DESIGN
+DESIGN_JSON := design.json
+RTL_FILES := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))' 2>/dev/null)
+ifeq ($(strip $(RTL_FILES)),)
+RTL_FILES := rtl/expander_pkg.sv $(filter-out rtl/expander_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+MODES := func shift capture mbist extest
+SDC_FILES := $(wildcard constraints/*.sdc)
+SIGNOFF_CONFIG := signoff/expander.toml
+
+include tools/tools.mk
+-include flow/flow.mk
+-include flow/backend.mk
+-include tests/checks.mk
+
+# SYNTHESIS AND EQUIVALENCE
+.PHONY: synth eq eq-placed eq-final
+synth: $(SYNTH_NETLIST)
+
+eq: eq-run
+
+# The placed netlist is proved in two steps: the synthesized netlist against
+# the RTL, then the placed one against the synthesized one. A direct proof
+# against the RTL found no answer within half an hour, because placement's
+# repairs leave the synthesis stages no longer matching.
+PLACED_NETLIST := build/flow/3_place.v
+PLACED_DEF := build/flow/3_place.def
+eq-placed: $(PLACED_NETLIST) $(SYNTH_NETLIST)
+	$(MAKE) eq-run
+	$(MAKE) eq-netlists-run EQ_NETLIST=$(PLACED_NETLIST)
+
+FINAL_NETLIST := build/flow/final.v
+eq-final: $(FINAL_NETLIST) $(SYNTH_NETLIST)
+	$(MAKE) eq-run
+	$(MAKE) eq-netlists-run EQ_NETLIST=$(FINAL_NETLIST)
+
+# MACRO VIEWS
+# Liberty of the two SRAMs with the kit's timing and no power, for sign-off's
+# power and IR checks, which add the specified macro power themselves.
+MACROS := fakeram_256x128 fakeregfile_64x64
+MACRO_LIBS := $(MACROS:%=build/views/%.lib)
+
+build/views/%.lib: $(FLOW_HOME)/platforms/asap7/lib/NLDM/%.lib scripts/liberty_no_power.py
+	python3 scripts/liberty_no_power.py $< $@
+
+.PHONY: macro-libs
+macro-libs: $(MACRO_LIBS)
+
+# SIGN-OFF
+.PHONY: signoff-validate signoff-design signoff-early signoff
+signoff-validate:
+	signoff validate $(SIGNOFF_CONFIG)
+
+signoff-design:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design -j 4
+
+EARLY_INPUT ?= $(SYNTH_NETLIST)
+signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j 4
+
+signoff: $(MACRO_LIBS)
+	signoff run $(SIGNOFF_CONFIG) -j 4
+
+# CI
+# Every landing: the sign-off command's source checks, the flow through
+# placement with its floorplan rules, equivalence of the placed netlist, and
+# the constraints of every mode on the placed design.
+.PHONY: ci ci-signoff ci-early
+ci-signoff:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j 4
+
+ci-early: $(PLACED_DEF) $(MACRO_LIBS)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j 4
+
+ci: ci-signoff place check-floorplan eq-placed ci-early

@@ -44,7 +44,7 @@ $(FLOW_DIR)/1_floorplan.odb: $(FLOW_DIR)/floorplan.stamp
 $(FLOW_DIR)/2_pdn.odb: $(FLOW_DIR)/pdn.stamp | $(FLOW_DIR)/1_floorplan.odb
 	$(FLOW_ENV) $(PNR) flow/pdn.tcl 2>&1 | tee $(FLOW_DIR)/logs/2_pdn.log
 
-$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def &: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/2_pdn.odb
+$(FLOW_DIR)/3_place.odb $(FLOW_DIR)/3_place.def $(FLOW_DIR)/3_place.v &: $(FLOW_DIR)/place.stamp | $(FLOW_DIR)/2_pdn.odb
 	$(FLOW_ENV) $(PNR) flow/place.tcl 2>&1 | tee $(FLOW_DIR)/logs/3_place.log
 
 $(FLOW_DIR)/ir/ir_early.txt: $(FLOW_DIR)/ir.stamp scripts/ir_map.py | $(FLOW_DIR)/2_pdn.odb

@@ -33,6 +33,7 @@ detailed_placement
 check_placement -verbose
 write_db $out/3_place.odb
 write_def $out/3_place.def
+write_verilog $out/3_place.v
 
 # REPORT
 set block [ord::get_db_block]

@@ -85,12 +85,69 @@ foreach inst [$block getInsts] {
 set count [llength $flops]
 set flops [lsort -integer -index 3 $flops]
 
-set chains {}
+set bands {}
 set start 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set end [expr {($chain + 1) * $count / $scan_chains}]
-  set band [lrange $flops $start [expr {$end - 1}]]
+  lappend bands [lrange $flops $start [expr {$end - 1}]]
   set start $end
+}
+
+# A band whose first-clock flops are all synchronizer first stages would have
+# to hand one of them to the lockup latch. Such flops move to the nearest band
+# that has a first-clock flop of its own, a shift of a flop or two that stays
+# within the balance limit.
+set first_clock [lindex $scan_clock_ports 0]
+proc first_clock_flops {band} {
+  global first_clock
+  set found {}
+  foreach flop $band {
+    if {[lindex $flop 1] eq $first_clock} {
+      lappend found $flop
+    }
+  }
+  return $found
+}
+proc has_handover {band} {
+  global first_clock
+  foreach flop [first_clock_flops $band] {
+    if {![crosses_clock [lindex $flop 0] $first_clock]} {
+      return 1
+    }
+  }
+  return 0
+}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set band [lindex $bands $chain]
+  set stranded [first_clock_flops $band]
+  if {[llength $stranded] == 0 || [has_handover $band]} {
+    continue
+  }
+  set target -1
+  for {set step 1} {$step < $scan_chains && $target < 0} {incr step} {
+    foreach other [list [expr {$chain - $step}] [expr {$chain + $step}]] {
+      if {$other >= 0 && $other < $scan_chains && [has_handover [lindex $bands $other]]} {
+        set target $other
+        break
+      }
+    }
+  }
+  if {$target < 0} {
+    error "scan: no chain can take the first-clock flops of chain $chain"
+  }
+  set kept {}
+  foreach flop $band {
+    if {[lindex $flop 1] ne $first_clock} {
+      lappend kept $flop
+    }
+  }
+  lset bands $chain $kept
+  lset bands $target [concat [lindex $bands $target] $stranded]
+}
+
+set chains {}
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set band [lindex $bands $chain]
   set middle [lindex $band [expr {[llength $band] / 2}] 3]
   set order {}
   foreach domain $scan_clock_ports {
@@ -107,6 +164,28 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       }
     }
     lappend order {*}[lsort -integer -index 2 $lower] {*}[lsort -integer -decreasing -index 2 $upper]
+  }
+
+  # The flop ahead of a clock change feeds the lockup latch, so it must not be
+  # a synchronizer's first stage either.
+  set first_domain [lindex $order 0 1]
+  set boundary 0
+  while {$boundary + 1 < [llength $order] && [lindex $order [expr {$boundary + 1}] 1] eq $first_domain} {
+    incr boundary
+  }
+  if {$boundary + 1 < [llength $order]} {
+    for {set index $boundary} {$index >= 0} {incr index -1} {
+      if {![crosses_clock [lindex $order $index 0] $first_domain]} {
+        break
+      }
+    }
+    if {$index < 0} {
+      error "scan: chain $chain has no flop to hand over to its lockup latch"
+    }
+    if {$index != $boundary} {
+      set moved [lindex $order $index]
+      set order [linsert [lreplace $order $index $index] $boundary $moved]
+    }
   }
   set last [expr {[llength $order] - 1}]
   for {set index $last} {$index >= 0} {incr index -1} {

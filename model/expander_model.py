@@ -227,18 +227,19 @@ class Expander:
         if len(set(ports)) != len(ports) or not set(ports) <= set(range(PORTS)):
             raise ValueError(f"one notice per port per cycle, got ports {ports}")
 
+        # Each notice is checked alone before the merge.
         merged = {}
         for port, slot, count in notices:
-            if 1 <= count <= GROUPS_PER_PACKET:
-                merged[slot] = merged.get(slot, 0) + count
-            else:
+            if not 1 <= count <= GROUPS_PER_PACKET:
                 self.count_error("count")
+            elif slot not in self.slots:
+                self.count_error("stray")
+            else:
+                merged[slot] = merged.get(slot, 0) + count
 
         for slot, count in merged.items():
-            record = self.slots.get(slot)
-            if record is None:
-                self.count_error("stray")
-            elif count > record.remaining:
+            record = self.slots[slot]
+            if count > record.remaining:
                 record.remaining = 0
                 self.count_error("excess")
             else:

@@ -172,6 +172,10 @@ class RetireOutcomes(unittest.TestCase):
         self.model.retire([(2, 7, 4)])
         self.assertEqual(self.errors(), {"stray": 1})
 
+    def test_stray_counted_for_each_notice(self):
+        self.model.retire([(0, 7, 4), (1, 7, 2), (2, 7, 8)])
+        self.assertEqual(self.errors(), {"stray": 3})
+
     def test_count_taken_off(self):
         self.model.retire([(0, 1, 5)])
         self.model.retire([(3, 1, 3)])

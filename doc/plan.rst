@@ -291,3 +291,98 @@ macros over the core area), fixed at RTL freeze.
 
 Signals route on M1 to M7. M8 and M9 carry power, with the bumps on a 50 um
 grid on M9.
+
+Size
+----
+
+``LANES`` is 2, chosen from the placed counts at 2, 3 and 4 lanes (run
+lanes-01): two lanes come nearest the planned 50,000 cells. The block is
+still above that figure, so the planned size is corrected to the measured
+one. The unit figures come from synthesis of each unit alone at the slow
+corner and add up to within 1 % of the whole block's synthesis.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - plan, cells
+     - synthesized, cells
+   * - intake and group-count pipeline, store port
+     - 4,500
+     - 3,300
+   * - index generator, builder, park registers and crossbar (2 lanes)
+     - 11,500 (4 lanes)
+     - 6,500
+   * - dispatch buffers
+     - 3,500
+     - 5,100
+   * - retire merge, low counts, borrow arbiters, banks, done bits
+     - 15,000
+     - 33,500
+   * - release sequencer
+     - 1,000
+     - 1,300
+   * - APB registers and crossings
+     - 2,000
+     - 2,000
+   * - TAP, BIST, memory wrappers
+     - 4,000
+     - 2,900
+   * - wrapper cells
+     - 2,600
+     - 2,550
+   * - synthesized total
+     - 44,100
+     - 57,600
+   * - placed, with scan, taps aside
+     - 50,000
+     - 62,700
+   * - routed, with clock trees and hold buffers
+     - 53,100
+     - 66,900
+
+The refcount row carries the difference. Each of the 256 slots holds 17
+flops (13-bit low part, in-flight, done, high-is-zero and borrow state) and
+needs its own delta select, 13-bit subtract, zero and underflow tests and
+borrow request, about 93 cells a slot where the plan allowed 45. The dispatch
+buffers add a 128-bit input register and a two-entry output stage to each
+regfile pair.
+
+Latencies
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - from
+     - to
+     - cycles
+   * - launch accepted
+     - descriptor write requested
+     - 5
+   * - write granted
+     - written pointer includes the record
+     - 4
+   * - written pointer
+     - first packet in the builder register
+     - 6
+   * - packet granted to a port (buffer empty, array ready)
+     - ``dispatchK_valid``
+     - 4
+   * - notice at the port
+     - done bit
+     - 3
+   * - done bit, store port free
+     - ``release_valid``
+     - 4
+   * - borrow granted
+     - borrow applied to the low part
+     - 3
+   * - BIST start seen in the core
+     - done
+     - 2,565
+
+The release output stage has three entries rather than two. The store read
+is requested from a flop, so one read can be granted in the cycle that
+``release_ready`` falls, and the third entry takes its row. With two entries
+the release rate would drop to two records every three cycles.

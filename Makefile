@@ -67,14 +67,34 @@ signoff: $(MACRO_LIBS)
 	signoff run $(SIGNOFF_CONFIG) -j 4
 
 # CI
-# Every landing: the sign-off command's source checks, the flow through
-# placement with its floorplan rules, equivalence of the placed netlist, and
-# the constraints of every mode on the placed design.
-.PHONY: ci ci-signoff ci-early
+# Every landing: the model's tests, the sign-off command's source checks,
+# the flow through placement with its floorplan rules (and their failing
+# case), equivalence of the placed netlist, and the constraints of every
+# mode on the placed design. Each step runs even when an earlier one fails,
+# and the last line counts them.
+CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
+CI_SIGNOFF_CHECKS := lock,design,bench
+
+.PHONY: ci ci-model ci-signoff ci-early
+ci-model:
+	python3 -m pytest -q model
+
 ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff-ci -j 4
+	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j 4
 
 ci-early: $(PLACED_DEF) $(MACRO_LIBS)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j 4
 
-ci: ci-signoff place check-floorplan eq-placed ci-early
+ci:
+	@mkdir -p build/ci
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1; then \
+	    passed=$$((passed + 1)); echo "PASS $$step ($$(( $$(date +%s) - start )) s)"; \
+	  else \
+	    failed=$$((failed + 1)); echo "FAIL $$step ($$(( $$(date +%s) - start )) s)"; tail -n 40 build/ci/$$step.log; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

@@ -1,0 +1,100 @@
+# LAYOUT FROM THE CLOCK TREE TO GDS
+BACKEND_ENV = $(FLOW_ENV) CTS_OPTIONS="$(PNR_CTS_OPTIONS)" CASE_PORT_OPTIONS="$(PNR_CASE_PORT_OPTIONS)"
+BACKEND_COMMON := flow/backend.tcl flow/checks.tcl $(FLOW_SETTINGS) $(SDC_FILES)
+ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
+PLATFORM_GDS := $(addprefix $(ASAP7_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
+LEF_FILES := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(addprefix $(ASAP7_DIR)/lef/asap7sc7p5t_28_,R_1x_220121a.lef L_1x_220121a.lef SL_1x_220121a.lef) \
+  $(ASAP7_DIR)/lef/fakeram_256x128.lef $(ASAP7_DIR)/lef/fakeregfile_64x64.lef
+LAYER_TECH := $(ASAP7_DIR)/KLayout/asap7.lyt
+VIEW_DIR := $(FLOW_DIR)/views
+CORNERS := slow fast
+
+CTS_INPUTS := flow/cts.tcl $(BACKEND_COMMON) tools/tools.mk $(FLOW_DIR)/place.stamp
+GRT_INPUTS := flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/cts.stamp
+ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/grt.stamp
+FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/route.stamp
+ECO_INPUTS := flow/eco.tcl $(BACKEND_COMMON) $(FLOW_DIR)/finish.stamp
+
+.PHONY: cts grt route finish gds eco views signoff-layout signoff-timing backend-picture
+cts: $(FLOW_DIR)/4_cts.odb
+grt: $(FLOW_DIR)/5_1_grt.odb
+route: $(FLOW_DIR)/5_route.odb
+finish: $(FLOW_DIR)/final.odb
+gds: $(FLOW_DIR)/final.gds
+eco: $(FLOW_DIR)/eco.gds
+backend-picture: doc/images/routed.png
+
+# STAMPS
+$(FLOW_DIR)/cts.stamp: $(CTS_INPUTS)
+$(FLOW_DIR)/grt.stamp: $(GRT_INPUTS)
+$(FLOW_DIR)/route.stamp: $(ROUTE_INPUTS)
+$(FLOW_DIR)/finish.stamp: $(FINISH_INPUTS)
+$(FLOW_DIR)/eco.stamp: $(ECO_INPUTS)
+
+# STAGES
+$(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/3_place.odb
+	$(BACKEND_ENV) $(PNR) flow/cts.tcl 2>&1 | tee $(FLOW_DIR)/logs/4_cts.log
+
+$(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp | $(FLOW_DIR)/4_cts.odb
+	$(BACKEND_ENV) $(PNR) flow/global_route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_1_grt.log
+
+$(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/5_1_grt.odb
+	$(BACKEND_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/finish.stamp | $(FLOW_DIR)/5_route.odb
+	$(BACKEND_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_finish.log
+
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/final.odb
+	$(BACKEND_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
+
+# GDS
+# The fakeregfile has no layout in the kit, so its cells stay empty.
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def scripts/gds_merge.py
+	python3 scripts/gds_merge.py --def $< --tech $(LAYER_TECH) --lefs $(LEF_FILES) \
+	  --gds $(PLATFORM_GDS) --allow-empty 'fakeregfile_.*|fakeram_.*' --output $@ \
+	  2>&1 | tee $(FLOW_DIR)/logs/$*_gds.log
+
+# SIGN-OFF LAYOUT
+# Sign-off reads the ECO's layout once that stage has run, else the finished
+# one. The links keep the date of their source.
+SIGNOFF_SOURCE = $(if $(wildcard $(FLOW_DIR)/eco.def),eco,final)
+signoff-layout: $(FLOW_DIR)/signoff.def
+
+$(FLOW_DIR)/signoff.def $(FLOW_DIR)/signoff.gds &: $(FLOW_DIR)/$(SIGNOFF_SOURCE).def $(FLOW_DIR)/$(SIGNOFF_SOURCE).gds
+	ln -f $(FLOW_DIR)/$(SIGNOFF_SOURCE).def $(FLOW_DIR)/signoff.def
+	ln -f $(FLOW_DIR)/$(SIGNOFF_SOURCE).gds $(FLOW_DIR)/signoff.gds
+
+signoff: signoff-layout
+
+signoff-timing: signoff-layout $(MACRO_LIBS)
+	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-timing
+
+# HAND-OFF VIEWS
+# Views of the layout that sign-off reads. The kit has one set of extraction
+# rules, so one SPEF serves both corners. Each mode's SDC is written with the
+# port budgets resolved against this tree, and each corner's timing model in
+# a session of its own.
+VIEW_LAYOUT := $(FLOW_DIR)/signoff.def
+VIEW_ENV = $(BACKEND_ENV) VIEW_DIR=$(VIEW_DIR) LAYOUT=$(VIEW_LAYOUT)
+VIEW_FILES := $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef \
+  $(CORNERS:%=$(VIEW_DIR)/expander_%.lib) $(MODES:%=$(VIEW_DIR)/expander_%.sdc)
+views: $(VIEW_FILES)
+
+$(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef &: flow/views.tcl $(VIEW_LAYOUT)
+	mkdir -p $(VIEW_DIR)
+	$(VIEW_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views.log
+
+$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl $(VIEW_DIR)/expander.spef $(SDC_FILES)
+	$(VIEW_ENV) MODE=$* $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+
+$(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(VIEW_DIR)/expander_func.sdc
+	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+
+# PICTURE
+# The full-colour image is reduced to a small palette to keep the file small.
+doc/images/routed.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(FLOW_DIR)/routed_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  $(OPENROAD) -exit scripts/layout_image.tcl
+	convert $(FLOW_DIR)/routed_full.png -colors 32 $@

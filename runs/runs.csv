@@ -1,0 +1,8 @@
+run,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+flow-01,early IR at floorplan,,,,,,9324.0,64262
+flow-02,detailed placement (failed),,,,,,,
+flow-03,placement,55.3,0.0,-4.6,0,,9767.9,69204
+flow-04,placement (grid trial),94.9,0.0,-4.1,0,,9753.7,69185
+flow-05,placement,47.8,0.0,-4.1,0,,9751.3,69292
+lanes-2,placement (LANES = 2 trial),70.1,0.0,-2.9,0,,8873.1,62687
+lanes-3,placement (LANES = 3 trial),38.9,0.0,-4.8,0,,9249.6,65124

@@ -6,23 +6,16 @@ module expander_tb;
   // LIMITS OF THE BENCH
   localparam int MAX_RECORDS = 4096;       // record table, reused modulo its size
   localparam int BITMAP_SIZE = 1 << 20;    // packets of the records in flight
-  localparam int RELEASE_BOUND = 16;
+  localparam int RELEASE_BOUND = 8;        // plus one cycle for each store access in the window
   localparam int DONE_BOUND = 4;
-
-  // No latency is given for a configuration change, so a launch within this
-  // many core cycles of one may follow either setting.
-  localparam int CONFIG_WINDOW = 160;
-
-  // A record meets the limit in force when it leaves the group-count pipeline,
-  // 4 or more cycles after acceptance, so a record accepted this close before
-  // a change may meet either limit.
-  localparam int PIPELINE_WINDOW = 32;
+  localparam int CONFIG_LATENCY = 40;      // core cycles from the end of the write's access phase
+  localparam int RESET_NOTICE_WINDOW = 3;  // cycles after rst_n rises
 
   localparam int KIND_NORMAL = 0;
   localparam int KIND_EMPTY = 1;
   localparam int KIND_DESCRIPTOR = 2;
   localparam int KIND_GROUP = 3;
-  localparam int KIND_MAYBE = 4;           // over one of two group limits in force
+  localparam int KIND_MAYBE = 4;           // over some of the group limits that may be in force
 
   localparam int MODE_FUNCTIONAL = 0;
   localparam int MODE_INTEST = 1;
@@ -224,6 +217,7 @@ module expander_tb;
   longint      record_base [MAX_RECORDS];
   longint      record_accept [MAX_RECORDS];
   longint      record_complete [MAX_RECORDS];
+  longint      record_first_packet [MAX_RECORDS];
   bit          record_open [MAX_RECORDS];
 
   longint record_count = 0;
@@ -248,37 +242,53 @@ module expander_tb;
   longint expect_excess_or_stray = 0;
   longint expect_count = 0;
   longint expect_discarded = 0;
+  longint expect_stray_or_none = 0;      // notices just after a core reset
 
   function automatic int record_index(longint serial);
     return int'(serial % MAX_RECORDS);
   endfunction
 
   // CONFIGURATION IN FORCE
-  // Two settings stay possible for CONFIG_WINDOW cycles after a change.
-  bit      config_enable [2] = '{1'b0, 1'b0};
-  int      config_slot_limit [2] = '{256, 256};
-  longint  config_group_limit [2] = '{64'hFFFF_FFFF_FFFF, 64'hFFFF_FFFF_FFFF};
-  longint  config_change = -100000;
+  // Every word sent to the core stays a candidate until a later word is
+  // surely in force. The deadline is the first core edge after the word's
+  // latency has run out.
+  bit      config_enable [$];
+  int      config_slot_limit [$];
+  longint  config_group_limit [$];
+  longint  config_deadline [$];
 
   bit      apb_enable_reg = 1'b0;        // committed APB values
   int      apb_slot_limit_reg = 256;
   longint  apb_group_limit_reg = 64'hFFFF_FFFF_FFFF;
   longint  apb_group_low_held = 64'hFFFF_FFFF;
 
+  // Oldest word that can still be in force at a core edge.
+  function automatic int config_floor(longint edge_cycle);
+    int floor = 0;
+    for (int i = 1; i < config_deadline.size(); i++)
+      if (config_deadline[i] <= edge_cycle)
+        floor = i;
+    return floor;
+  endfunction
+
+  // A word sent while an earlier one is still on its way follows it.
   function automatic void config_commit();
-    config_enable[0] = config_enable[1];
-    config_slot_limit[0] = config_slot_limit[1];
-    config_group_limit[0] = config_group_limit[1];
-    config_enable[1] = apb_enable_reg;
-    config_slot_limit[1] = apb_slot_limit_reg;
-    config_group_limit[1] = apb_group_limit_reg;
-    config_change = cycle;
+    longint start = cycle;
+    bit     over;
+    if (config_deadline.size() > 0 && config_deadline[$] > start)
+      start = config_deadline[$];
+    config_enable.push_back(apb_enable_reg);
+    config_slot_limit.push_back(apb_slot_limit_reg);
+    config_group_limit.push_back(apb_group_limit_reg);
+    config_deadline.push_back(start + CONFIG_LATENCY + 1);
+
+    // The group limit has no upper latency, so a record sent no packet yet may meet the new word.
     foreach (release_order[i]) begin
       int index = record_index(release_order[i]);
-      bit over = record_groups[index] > apb_group_limit_reg;
-      if (cycle - record_accept[index] > PIPELINE_WINDOW)
+      over = record_groups[index] > apb_group_limit_reg;
+      if (record_received[index] != 0)
         continue;
-      if (record_kind[index] == KIND_NORMAL && over && record_received[index] == 0) begin
+      if (record_kind[index] == KIND_NORMAL && over) begin
         record_kind[index] = KIND_MAYBE;
         expect_group_either++;
       end else if (record_kind[index] == KIND_GROUP && !over) begin
@@ -289,22 +299,13 @@ module expander_tb;
     end
   endfunction
 
+  // The core loses its word in a core reset and takes the present one.
   function automatic void config_reload();
-    for (int i = 0; i < 2; i++) begin
-      config_enable[i] = apb_enable_reg;
-      config_slot_limit[i] = apb_slot_limit_reg;
-      config_group_limit[i] = apb_group_limit_reg;
-    end
+    config_enable = '{apb_enable_reg};
+    config_slot_limit = '{apb_slot_limit_reg};
+    config_group_limit = '{apb_group_limit_reg};
+    config_deadline = '{0};
   endfunction
-
-  function automatic void config_settle();
-    if (cycle - config_change > CONFIG_WINDOW) begin
-      config_enable[0] = config_enable[1];
-      config_slot_limit[0] = config_slot_limit[1];
-      config_group_limit[0] = config_group_limit[1];
-    end
-  endfunction
-
 
   function automatic logic [3:0] packet_parity(logic [127:0] data);
     packet_parity[0] = ^data[31:0];
@@ -322,6 +323,7 @@ module expander_tb;
     expect_excess_or_stray = 0;
     expect_count = 0;
     expect_discarded = 0;
+    expect_stray_or_none = 0;
   endfunction
 
   // BENCH SHADER ARRAYS
@@ -353,8 +355,8 @@ module expander_tb;
     longint serial;
     int     index;
     int     slot;
-    bit     over_old;
-    bit     over_new;
+    bit     over_all;
+    bit     over_any;
 
     serial = record_count;
     index = record_index(serial);
@@ -380,18 +382,23 @@ module expander_tb;
     record_notified[index] = 0;
     record_unissued[index] = 0;
     record_complete[index] = -1;
+    record_first_packet[index] = -1;
     record_accept[index] = cycle;
     record_open[index] = 1'b1;
 
-    over_old = record_groups[index] > config_group_limit[0];
-    over_new = record_groups[index] > config_group_limit[1];
+    over_all = 1'b1;
+    over_any = 1'b0;
+    for (int i = config_floor(cycle + 4); i < config_group_limit.size(); i++) begin
+      over_all &= record_groups[index] > config_group_limit[i];
+      over_any |= record_groups[index] > config_group_limit[i];
+    end
     if (data[127:112] != '0) begin
       record_kind[index] = KIND_DESCRIPTOR;
       expect_descriptor++;
-    end else if (over_old && over_new) begin
+    end else if (over_all) begin
       record_kind[index] = KIND_GROUP;
       expect_group++;
-    end else if (over_old || over_new) begin
+    end else if (over_any) begin
       record_kind[index] = KIND_MAYBE;
       expect_group_either++;
     end else if (record_groups[index] == 0) begin
@@ -488,6 +495,8 @@ module expander_tb;
                      port, x, y, z, slot));
     port_last_key[port] = key;
 
+    if (record_received[index] == 0)
+      record_first_packet[index] = cycle;
     record_received[index]++;
     record_unissued[index] += expect_groups;
     array_record[port].push_back(serial);
@@ -602,6 +611,10 @@ module expander_tb;
         continue;
       if (hold_state == 2) begin
         expect_discarded++;
+        continue;
+      end
+      if (cycle - reset_release_cycle < RESET_NOTICE_WINDOW) begin
+        expect_stray_or_none++;
         continue;
       end
       if (count[port] == 0 || count[port] > 8) begin
@@ -741,10 +754,13 @@ module expander_tb;
     end
   endfunction
 
+  // A record behind the head may take its generator read and intake write in
+  // the window, unless a packet of it left before the window opened.
   function automatic void check_release_bound();
     longint serial;
     int     index;
     longint start;
+    int     accesses;
 
     if (release_order.size() == 0 || hold_state != 0 || cycle < settle_until)
       return;
@@ -753,25 +769,33 @@ module expander_tb;
     if (record_kind[index] != KIND_NORMAL || record_complete[index] < 0)
       return;
     start = (record_complete[index] > last_release) ? record_complete[index] : last_release;
-    if (release_ready_low >= start || cycle - start <= RELEASE_BOUND)
+    if (release_ready_low >= start)
+      return;
+    accesses = 0;
+    for (int i = 1; i < release_order.size(); i++) begin
+      int behind = record_index(release_order[i]);
+      if (record_first_packet[behind] < 0 || record_first_packet[behind] >= start)
+        accesses += 2;
+    end
+    if (cycle - start < RELEASE_BOUND + accesses)
       return;
     if (release_late_reported != serial) begin
       release_late_reported = serial;
-      fail($sformatf("record %0d (slot %0d) done at cycle %0d, not released within %0d cycles",
-                     serial, record_slot[index], record_complete[index], RELEASE_BOUND));
+      fail($sformatf("record %0d (slot %0d) done at cycle %0d, not released within %0d cycles of cycle %0d",
+                     serial, record_slot[index], record_complete[index], RELEASE_BOUND + accesses, start));
     end
   endfunction
 
   function automatic void process_edge();
     bit closed;
     bit hold_rule;
+    bit enabled;
     int limit;
 
     build_view();
     launch_taken = 1'b0;
     if (!checking)
       return;
-    config_settle();
 
     if (sample_rst_n !== 1'b1) begin
       reset_edges++;
@@ -828,9 +852,15 @@ module expander_tb;
 
     // launch_ready only while a launch is allowed
     // A release at the same edge as the launch counts as already done.
-    limit = (config_slot_limit[0] > config_slot_limit[1]) ? config_slot_limit[0] : config_slot_limit[1];
+    limit = 0;
+    enabled = 1'b0;
+    for (int i = config_floor(cycle); i < config_slot_limit.size(); i++) begin
+      if (config_slot_limit[i] > limit)
+        limit = config_slot_limit[i];
+      enabled |= config_enable[i];
+    end
     if (view_launch_ready === 1'b1 && !closed) begin
-      if (!config_enable[0] && !config_enable[1])
+      if (!enabled)
         fail("launch_ready high while CONTROL.enable is clear");
       if (in_flight - (view_release_valid === 1'b1 && view_release_ready === 1'b1) >= limit)
         fail($sformatf("launch_ready high with %0d records in flight and SLOT_LIMIT %0d%s", in_flight, limit,
@@ -1064,7 +1094,7 @@ module expander_tb;
   // APB
   task automatic apb_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
                             output logic [31:0] rdata, output logic slverr,
-                            input bit setup_now = 1'b0, output int waits);
+                            input bit setup_now = 1'b0, output int waits, input bit track = 1'b0);
     if (!setup_now)
       @(negedge apb_clk);
     apb_sel = 1'b1;
@@ -1079,8 +1109,11 @@ module expander_tb;
       @(posedge apb_clk);
       if ($isunknown(apb_ready))
         fail("apb_ready unknown in an access");
-      if (apb_ready === 1'b1)
+      if (apb_ready === 1'b1) begin
+        if (track && write && apb_slverr === 1'b0)
+          apb_track_write(address, wdata);
         break;
+      end
       waits++;
       if (waits > 2000) begin
         fail($sformatf("APB access to %h never completed", address));
@@ -1101,9 +1134,7 @@ module expander_tb;
     logic [31:0] rdata;
     logic        slverr;
     int          waits;
-    if (!expect_error)
-      apb_track_write(address, data);
-    apb_access(1'b1, address, data, rdata, slverr, 1'b0, waits);
+    apb_access(1'b1, address, data, rdata, slverr, 1'b0, waits, !expect_error);
     if (slverr !== expect_error)
       fail($sformatf("APB write of %h to %h: slverr %b, expected %b", data, address, slverr, expect_error));
   endtask
@@ -1138,6 +1169,16 @@ module expander_tb;
       fail($sformatf("APB read of %h ended with an error but returned %h", address, data));
   endtask
 
+  // A core register read in a core reset, or before the configuration is back, ends after one wait state.
+  task automatic apb_read_refused(logic [11:0] address, string what);
+    logic [31:0] data;
+    logic        slverr;
+    int          waits;
+    apb_access(1'b0, address, '0, data, slverr, 1'b0, waits);
+    if (slverr !== 1'b1 || data !== '0 || waits != 1)
+      fail($sformatf("%s: read of %h gave slverr %b, data %h, %0d wait states", what, address, slverr, data, waits));
+  endtask
+
   task automatic apb_expect(logic [11:0] address, logic [31:0] mask, logic [31:0] value, string what);
     logic [31:0] data;
     apb_read_register(address, data);
@@ -1152,8 +1193,8 @@ module expander_tb;
     int          waits;
     for (int poll = 0; poll < 40 && slverr !== 1'b0; poll++) begin
       apb_access(1'b0, REG_STATUS, '0, data, slverr, 1'b0, waits);
-      if (slverr === 1'b1 && data !== '0)
-        fail($sformatf("STATUS read ended with an error but returned %h", data));
+      if (slverr === 1'b1 && (data !== '0 || waits != 1))
+        fail($sformatf("STATUS read refused after the core reset: data %h, %0d wait states", data, waits));
     end
     if (slverr !== 1'b0 || data[17] !== 1'b1)
       fail($sformatf("core registers not back after the core reset: slverr %b, STATUS %h", slverr, data));
@@ -1166,7 +1207,7 @@ module expander_tb;
   endtask
 
   task automatic wait_config();
-    wait_cycles(CONFIG_WINDOW + 2);
+    wait_cycles(CONFIG_LATENCY + 2);
   endtask
 
   task automatic check_counter(logic [11:0] address, longint low, longint high, string name);
@@ -1192,11 +1233,14 @@ module expander_tb;
     check_counter(REG_ERR_DISCARDED, expect_discarded, expect_discarded, "ERR_DISCARDED");
     apb_read_register(REG_ERR_STRAY, stray);
     apb_read_register(REG_ERR_EXCESS, excess);
-    if (longint'(stray) < expect_stray || longint'(stray) > expect_stray + expect_excess_or_stray ||
+    if (longint'(stray) < expect_stray ||
+        longint'(stray) > expect_stray + expect_excess_or_stray + expect_stray_or_none ||
         longint'(excess) < expect_excess || longint'(excess) > expect_excess + expect_excess_or_stray ||
-        longint'(stray) + longint'(excess) != expect_stray + expect_excess + expect_excess_or_stray)
-      fail($sformatf("ERR_STRAY %0d and ERR_EXCESS %0d, expected %0d and %0d with %0d either way",
-                     stray, excess, expect_stray, expect_excess, expect_excess_or_stray));
+        longint'(stray) + longint'(excess) < expect_stray + expect_excess + expect_excess_or_stray ||
+        longint'(stray) + longint'(excess) > expect_stray + expect_excess + expect_excess_or_stray +
+                                             expect_stray_or_none)
+      fail($sformatf("ERR_STRAY %0d and ERR_EXCESS %0d, expected %0d and %0d with %0d either way and %0d stray or none",
+                     stray, excess, expect_stray, expect_excess, expect_excess_or_stray, expect_stray_or_none));
     launch_gate = gate;
   endtask
 
@@ -1631,7 +1675,7 @@ module expander_tb;
       counts[port] = 1;
     queue_notices(4'hF, slots, counts);
     wait_notices();
-    wait_cycles(RELEASE_BOUND + 20);
+    wait_cycles(40);
     if (release_order.size() != 0)
       fail("same-bank records not all released after their final notices");
 
@@ -1654,7 +1698,7 @@ module expander_tb;
           queue_notices(4'hF, slots, counts);
         end
     wait_notices();
-    wait_cycles(RELEASE_BOUND + 80);
+    wait_cycles(100);
     if (release_order.size() != 0)
       fail($sformatf("bank storm: %0d records not released", release_order.size()));
 
@@ -1742,16 +1786,19 @@ module expander_tb;
       apb_read_register(REG_RESET_STATUS, data);
     if (data[0] !== 1'b1)
       fail("RESET_STATUS[0] never showed the core reset");
-    apb_access(1'b0, REG_ERR_STRAY, '0, data, slverr, 1'b0, waits);
-    if (slverr !== 1'b1 || data !== '0 || waits > 2)
-      fail($sformatf("read of ERR_STRAY in core reset: slverr %b, data %h, %0d wait states", slverr, data, waits));
-    apb_read_register(REG_STATUS, data, 1'b1);
+    apb_read_refused(REG_ERR_STRAY, "core reset");
+    apb_read_refused(REG_STATUS, "core reset");
+    apb_read_refused(REG_BIST_STATUS, "core reset");
     apb_expect(REG_CONTROL, 32'hFFFF_FFFF, 32'h1, "CONTROL in core reset");
     apb_expect(REG_SLOT_LIMIT, 32'hFFFF_FFFF, 32'd4, "SLOT_LIMIT in core reset");
     wait_cycles(20);
     @(posedge clk);
     #0.2;
     rst_n = 1'b1;
+
+    // notices in the first four cycles after the reset, the last one surely stray
+    for (int port = 0; port < 4; port++)
+      one_notice(port, 200 + port, 1 + port);
 
     // the held launch exceeds the group limit of 100, which must be in force at once
     retire_mode = RETIRE_NONE;
@@ -1820,10 +1867,9 @@ module expander_tb;
     apb_group_limit_reg = 64'hFFFF_FFFF_FFFF;
     apb_group_low_held = 64'hFFFF_FFFF;
     config_commit();
-    apb_access(1'b1, REG_CONTROL, 32'h1, data, slverr, 1'b1, waits);
+    apb_access(1'b1, REG_CONTROL, 32'h1, data, slverr, 1'b1, waits, 1'b1);
     if (slverr !== 1'b0)
       fail("write of CONTROL in the first cycle after the APB reset ended with an error");
-    apb_track_write(REG_CONTROL, 32'h1);
     apb_expect(REG_SLOT_LIMIT, 32'hFFFF_FFFF, 32'd256, "SLOT_LIMIT after the APB reset");
     apb_expect(REG_GROUP_LIMIT_LO, 32'hFFFF_FFFF, 32'hFFFF_FFFF, "GROUP_LIMIT_LO after the APB reset");
     apb_expect(REG_GROUP_LIMIT_HI, 32'hFFFF_FFFF, 32'h0000_FFFF, "GROUP_LIMIT_HI after the APB reset");
@@ -2113,6 +2159,8 @@ module expander_tb;
     longint start;
     longint done_cycle;
     bit saw_running;
+    int slots [4];
+    int counts [4];
     watchdog_ns = 30000.0;
     start_run();
     enable_launches();
@@ -2140,6 +2188,14 @@ module expander_tb;
     retire_percent = 50;
     wait_cycles(100);
     retire_mode = RETIRE_NONE;
+
+    // every discarded notice counts, merged slots and bad counts too
+    foreach (slots[i]) slots[i] = 5;
+    counts = '{2, 3, 4, 8};
+    queue_notices(4'hF, slots, counts);
+    counts = '{0, 9, 15, 1};
+    queue_notices(4'b1011, slots, counts);
+    wait_notices();
 
     saw_running = 1'b0;
     apb_expect(REG_RESET_STATUS, 32'h3, 32'h2, "RESET_STATUS during BIST");

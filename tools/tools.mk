@@ -64,8 +64,11 @@ eq-netlists-run: $(EQ_NETLIST) $(EQ_GOLDEN) tools/eqcheck_netlists.yaml
 # Options that the layout tool has beyond OpenROAD's. The back-end scripts
 # take them from the environment and keep to OpenROAD's commands otherwise.
 # The tree builder trades skew for slack unless it is bounded, and port
-# registers must stay within 30 ps of the mean arrival at sign-off.
-PNR_CTS_OPTIONS := -max_skew 30
+# registers must stay within 30 ps of the mean arrival at sign-off. Sign-off
+# holds clock-pin slew to 60 ps at TT; the tree is built at SS, where the
+# kit's buffers switch about 1.5 times as slowly, so 75 ps there leaves TT
+# near 50 ps.
+PNR_CTS_OPTIONS := -max_skew 30 -max_sink_slew 75
 # repair_design leaves ports under case analysis unbuffered unless told.
 PNR_CASE_PORT_OPTIONS := -case_ports
 

@@ -1,23 +1,49 @@
-# CORNERS
+# CORNERS AND MODES
 # Setup is repaired at SS and hold at both corners. The SRAMs have a typical
 # view only, so both corners read the same macro Liberty, and the derates of
 # the constraints widen it.
+#
+# The test modes are timed beside func in every stage, each at both corners,
+# so that every repair sees them: in shift, capture and extest clk and
+# apb_clk come from one tester clock and are timed together, and the resets
+# are driven from the ports with the synchronizers bypassed. mbist has the
+# case analysis and clocks of func, so func stands for it.
 set fast_libs [string map {_SS_ _FF_} $slow_libs]
-define_corners slow fast
-foreach lib $slow_libs {
-  read_liberty -corner slow $lib
+foreach lib [lsort -unique [concat $slow_libs $fast_libs]] {
+  read_liberty $lib
 }
-foreach lib $fast_libs {
-  read_liberty -corner fast $lib
+set flow_modes {func shift capture extest}
+set flow_corners {slow fast}
+set constraints_dir [file dirname $::env(SDC)]
+
+# Reads every mode's constraints, and defines a scene for each mode and
+# corner the first time. The clocks are propagated once the tree is built.
+proc read_flow_modes {} {
+  foreach mode $::flow_modes {
+    read_checked_sdc $::constraints_dir/$mode.sdc $mode
+    if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+      set_mode $mode
+      set_propagated_clock [all_clocks]
+    }
+  }
+  set defined [lmap scene [sta::scenes] {$scene name}]
+  foreach mode $::flow_modes {
+    foreach corner $::flow_corners {
+      if {"${mode}_$corner" ni $defined} {
+        define_scene ${mode}_$corner -mode $mode -liberty [set ::${corner}_libs]
+      }
+    }
+  }
+  set_mode func
 }
 
 # STAGE REPORT
-# Slack at each corner and the cell count, one key and value a line, in the
-# form of the placement report.
+# Slack in each scene (mode and corner) and the cell count, one key and value
+# a line, in the form of the placement report.
 proc write_stage_report {file} {
   set report [open $file w]
-  foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
+  foreach scene [sta::scenes] {
+    set corner [$scene name]
     puts $report [format "wns_ps_%s %.1f" $corner [expr {[sta::worst_slack_scene $scene max] * 1e12}]]
     puts $report [format "tns_ps_%s %.1f" $corner [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e12}]]
     puts $report [format "hold_wns_ps_%s %.1f" $corner [expr {[sta::worst_slack_scene $scene min] * 1e12}]]

@@ -1,9 +1,10 @@
 # CONSTRAINTS
 # A constraint whose object matches nothing is only a warning in the timer,
 # so its messages are caught and turned into an error.
-proc read_checked_sdc {file} {
+proc read_checked_sdc {file {mode ""}} {
+  set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
   sta::redirect_string_begin
-  set failed [catch {read_sdc $file} message]
+  set failed [catch {read_sdc {*}$options $file} message]
   set text [sta::redirect_string_end]
   puts -nonewline $text
   if {$failed} {

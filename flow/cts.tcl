@@ -6,7 +6,7 @@ set_thread_count $::env(THREADS)
 # DESIGN
 source [file dirname [info script]]/backend.tcl
 read_db $out/3_place.odb
-read_checked_sdc $::env(SDC)
+read_flow_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
@@ -217,8 +217,7 @@ puts "cts: scan_en reaches $scan_loads pins through $scan_buffers buffers in $sc
 # Port budgets count from the mean register clock arrival, which exists only
 # now, so the constraints are read again with the tree marked as built.
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_flow_modes
 estimate_parasitics -placement
 report_clock_skew > $out/4_cts_skew.txt
 report_clock_latency >> $out/4_cts_skew.txt

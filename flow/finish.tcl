@@ -7,8 +7,7 @@ set_thread_count $::env(THREADS)
 source [file dirname [info script]]/backend.tcl
 read_db $out/5_route.odb
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_flow_modes
 source $platform_dir/setRC.tcl
 
 set block [ord::get_db_block]

@@ -7,8 +7,7 @@ set_thread_count $::env(THREADS)
 source [file dirname [info script]]/backend.tcl
 read_db $out/4_cts.odb
 set ::clock_tree_built 1
-read_checked_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+read_flow_modes
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use
 
@@ -55,11 +54,11 @@ report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew} >> $
 # global route that nearly meets timing.
 set setup_floor -20
 set hold_floor -5
-foreach corner {slow fast} {
-  set scene [sta::find_scene $corner]
+foreach scene [sta::scenes] {
+  set corner [$scene name]
   set setup [expr {[sta::worst_slack_scene $scene max] * 1e12}]
   set hold [expr {[sta::worst_slack_scene $scene min] * 1e12}]
   if {$setup < $setup_floor || $hold < $hold_floor} {
-    error [format "grt: %s corner setup %.1f ps, hold %.1f ps, short of %d and %d" $corner $setup $hold $setup_floor $hold_floor]
+    error [format "grt: %s setup %.1f ps, hold %.1f ps, short of %d and %d" $corner $setup $hold $setup_floor $hold_floor]
   }
 }

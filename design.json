@@ -81,7 +81,8 @@
       "+test=borrow",
       "+test=bist",
       "+test=tap",
-      "+test=large"
+      "+test=large",
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

@@ -10,6 +10,7 @@ module expander_tb;
   localparam int DONE_BOUND = 4;
   localparam int CONFIG_LATENCY = 40;      // core cycles from the end of the write's access phase
   localparam int RESET_NOTICE_WINDOW = 3;  // cycles after rst_n rises
+  localparam int RESET_DISCARD_EDGES = 2;  // edges after rst_n rises with the core still in reset
 
   localparam int KIND_NORMAL = 0;
   localparam int KIND_EMPTY = 1;
@@ -157,6 +158,7 @@ module expander_tb;
   int      reset_edges = 0;
   longint  reset_release_cycle = -1000;
   realtime watchdog_ns = 200000.0;
+  int      fault_bit = -1;               // fail bit of the macro whose read data is stuck
 
   // TRAFFIC STATISTICS
   longint launches_total = 0;
@@ -613,6 +615,10 @@ module expander_tb;
         expect_discarded++;
         continue;
       end
+      // rst_n rises just after an edge, so the second edge after it comes
+      // less than two cycles later, before the synchronizer can release the core.
+      if (cycle - reset_release_cycle < RESET_DISCARD_EDGES)
+        continue;
       if (cycle - reset_release_cycle < RESET_NOTICE_WINDOW) begin
         expect_stray_or_none++;
         continue;
@@ -656,8 +662,20 @@ module expander_tb;
   logic [3:0]   sample_retire_valid = '0;
   logic [7:0]   sample_retire_slot [4] = '{default: '0};
   logic [3:0]   sample_retire_count [4] = '{default: '0};
+  int           sample_mode = MODE_FUNCTIONAL;
 
-  // inputs of the edge before, which the core sees in internal test
+  // Input cells as the core sees them in internal test. They capture the
+  // ports only at edges in a wrapper test mode, so a cell holds its last
+  // capture through functional mode.
+  logic         cell_launch_valid;
+  logic [127:0] cell_launch_data;
+  logic [3:0]   cell_dispatch_ready;
+  logic         cell_release_ready;
+  logic [3:0]   cell_retire_valid;
+  logic [7:0]   cell_retire_slot [4];
+  logic [3:0]   cell_retire_count [4];
+
+  // cells before the capture of this edge
   logic         old_launch_valid = 1'b0;
   logic [127:0] old_launch_data = '0;
   logic [3:0]   old_dispatch_ready = '0;
@@ -668,13 +686,25 @@ module expander_tb;
 
   always @(posedge clk) begin
     cycle++;
-    old_launch_valid = sample_launch_valid;
-    old_launch_data = sample_launch_data;
-    old_dispatch_ready = sample_dispatch_ready;
-    old_release_ready = sample_release_ready;
-    old_retire_valid = sample_retire_valid;
-    old_retire_slot = sample_retire_slot;
-    old_retire_count = sample_retire_count;
+    old_launch_valid = cell_launch_valid;
+    old_launch_data = cell_launch_data;
+    old_dispatch_ready = cell_dispatch_ready;
+    old_release_ready = cell_release_ready;
+    old_retire_valid = cell_retire_valid;
+    old_retire_slot = cell_retire_slot;
+    old_retire_count = cell_retire_count;
+    sample_mode = wrapper_mode;
+    if (wrapper_mode != MODE_FUNCTIONAL) begin
+      cell_launch_valid = launch_valid;
+      cell_launch_data = launch_data;
+      cell_dispatch_ready = dispatch_ready;
+      cell_release_ready = release_ready;
+      cell_retire_valid = retire_valid;
+      for (int port = 0; port < 4; port++) begin
+        cell_retire_slot[port] = retire_slot[port];
+        cell_retire_count[port] = retire_count[port];
+      end
+    end
 
     sample_rst_n = rst_n;
     sample_launch_valid = launch_valid;
@@ -696,7 +726,7 @@ module expander_tb;
   // CORE VIEW OF EACH EDGE
   // Processed at the falling edge: in external test the output cells show
   // the core's values of the last rising edge only after it, and in internal
-  // test the core sees the inputs of the edge before.
+  // test the core sees what the input cells last captured.
   logic         view_launch_valid;
   logic [127:0] view_launch_data;
   logic         view_launch_ready;
@@ -735,7 +765,7 @@ module expander_tb;
       view_release_valid = sample_release_valid;
       view_release_data = sample_release_data;
     end
-    if (wrapper_mode == MODE_INTEST) begin
+    if (sample_mode == MODE_INTEST) begin
       view_launch_valid = old_launch_valid;
       view_launch_data = old_launch_data;
       view_dispatch_ready = old_dispatch_ready;
@@ -904,6 +934,10 @@ module expander_tb;
   logic [3:0]   notice_valid_queue [$];
   logic [31:0]  notice_slot_queue [$];
   logic [15:0]  notice_count_queue [$];
+  bit           intest_launches = 1'b0;      // one-cycle launch pulses in internal test
+  logic [3:0]   steady_valid = '0;           // notices held on the retire ports
+  int           steady_slot = 0;
+  int           steady_count = 0;
   int           descriptor_serial = 0;
 
   function automatic logic [127:0] make_descriptor(int x, int y, int z, logic [15:0] reserved = '0);
@@ -1006,8 +1040,12 @@ module expander_tb;
       void'(launch_queue.pop_front());
     if (feed_period > 0 && cycle % feed_period == 0 && launch_queue.size() < feed_limit)
       launch_queue.push_back(make_descriptor(feed_x, feed_y, feed_z));
+    // In internal test the core sees the port one edge late, so a descriptor
+    // is shown for one cycle and shown again only if the core missed it.
     if (wrapper_mode == MODE_INTEST) begin
-      launch_valid = 1'b0;
+      launch_valid = intest_launches && !launch_valid && launch_queue.size() > 0 && cycle % 8 == 0;
+      if (launch_valid)
+        launch_data = launch_queue[0];
     end else if (launch_queue.size() > 0 && ((launch_valid && !launch_taken) || launch_gate)) begin
       launch_valid = 1'b1;
       launch_data = launch_queue[0];
@@ -1027,7 +1065,13 @@ module expander_tb;
       retire_slot[port] = '0;
       retire_count[port] = '0;
     end
-    if (notice_valid_queue.size() > 0) begin
+    if (steady_valid != '0) begin
+      retire_valid = steady_valid;
+      for (int port = 0; port < 4; port++) begin
+        retire_slot[port] = 8'(steady_slot);
+        retire_count[port] = 4'(steady_count);
+      end
+    end else if (notice_valid_queue.size() > 0) begin
       logic [31:0] slots;
       logic [15:0] counts;
       retire_valid = notice_valid_queue.pop_front();
@@ -2161,7 +2205,7 @@ module expander_tb;
     bit saw_running;
     int slots [4];
     int counts [4];
-    watchdog_ns = 30000.0;
+    watchdog_ns = 80000.0;
     start_run();
     enable_launches();
     random_readies(70);
@@ -2247,6 +2291,54 @@ module expander_tb;
     random_readies(60);
     wait_cycles(600);
     drain("BIST drain");
+    check_counters();
+    check_idle_status();
+
+    bist_fault_runs();
+  endtask
+
+  // One run for each macro with bit 0 of its read data stuck at 1. Each run
+  // must name exactly that macro, through the TAP and over APB.
+  task automatic bist_fault_runs();
+    logic [31:0] data;
+    logic [31:0] value;
+    longint      start;
+    logic [12:0] expected;
+
+    launch_gate = 1'b0;
+    for (int macro = 0; macro < MACROS; macro++) begin
+      fault_bit = macro;
+      expected = 13'(1) << macro;
+      tap_load(IR_BIST_CONTROL);
+      tap_shift_dr(1, 32'h0, value);
+      tap_shift_dr(1, 32'h1, value);
+      start = cycle;
+      hold_state = 2;
+      hold_from = cycle + 10;
+      data = '0;
+      while (data[1] !== 1'b1 && cycle - start < 4000)
+        apb_read_register(REG_BIST_STATUS, data);
+      if (data !== {3'b000, expected, 16'h0002})
+        fail($sformatf("BIST with macro %0d stuck: BIST_STATUS %h, expected %h", macro, data,
+                       {3'b000, expected, 16'h0002}));
+      tap_load(IR_BIST_STATUS);
+      tap_shift_dr(16, 32'h0, value);
+      if (value[15:0] !== {expected, 3'b010})
+        fail($sformatf("BIST with macro %0d stuck: TAP status %h, expected %h", macro, value[15:0],
+                       {expected, 3'b010}));
+    end
+    fault_bit = -1;
+
+    // the core reset clears the result and ends the hold
+    pulse_core_reset(10);
+    wait_core_out_of_reset();
+    apb_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after the fault runs");
+    launch_gate = 1'b1;
+    all_ready();
+    retire_mode = RETIRE_IN_ORDER;
+    for (int i = 0; i < 8; i++)
+      launch_queue.push_back(make_descriptor(16, 2, 1));
+    drain("after the fault runs");
     check_counters();
     check_idle_status();
   endtask
@@ -2344,6 +2436,7 @@ module expander_tb;
     tap_reset_by_tms();
     wait_cycles(20);
     launch_gate = 1'b1;
+    feed_period = 8;
     random_readies(40);
     retire_mode = RETIRE_RANDOM;
     wait_cycles(300);
@@ -2358,6 +2451,7 @@ module expander_tb;
     settle_until = cycle + 6;
     wait_cycles(20);
     launch_gate = 1'b1;
+    feed_period = 8;
     random_readies(40);
     retire_mode = RETIRE_RANDOM;
     wait_cycles(400);
@@ -2366,15 +2460,160 @@ module expander_tb;
     tap_tms = 1'b1;
     tck_run = 1'b1;
     wait_cycles(200);
+    tap_move(1'b0);
+
+    // input cells hold their last test capture through functional mode
+    quiesce("before the held capture");
+    tap_load(IR_WRAPPER_EXTEST);
+    wait_cycles(20);
+    steady_valid = 4'b0001;
+    steady_slot = 77;
+    steady_count = 0;
+    wait_cycles(10);
+    tap_load(IR_WRAPPER_FUNCTIONAL);
+    wait_cycles(10);
+    steady_valid = '0;
+    wait_cycles(20);
+    tap_load(IR_WRAPPER_INTEST);
+    wait_cycles(20);
+    tap_load(IR_WRAPPER_FUNCTIONAL);
+    wait_cycles(20);
+    check_counters();
+
+    intest_ports();
 
     drain("TAP drain");
     check_counters();
     check_idle_status();
   endtask
 
+  // Launches and APB accesses through the input cells in internal test, with
+  // each bit of the launch and APB inputs at 0 and at 1 in some access.
+  task automatic intest_ports();
+    logic [127:0] data;
+
+    quiesce("before internal test");
+    set_group_limit(65534);
+    wait_config();
+    all_ready();
+    tap_load(IR_WRAPPER_EXTEST);
+    wait_cycles(20);
+    tap_load(IR_WRAPPER_INTEST);
+    wait_cycles(20);
+
+    // pointer and node all ones, then all zeros
+    data = make_descriptor(8, 2, 1);
+    data[63:0] = '1;
+    launch_queue.push_back(data);
+    data = make_descriptor(16, 1, 1);
+    data[63:0] = '0;
+    launch_queue.push_back(data);
+
+    // one grid field at 65535 groups, over the limit of 65534
+    launch_queue.push_back(make_descriptor(65535, 1, 1));
+    launch_queue.push_back(make_descriptor(1, 65535, 1));
+    launch_queue.push_back(make_descriptor(1, 1, 65535));
+
+    // one grid field at zero
+    launch_queue.push_back(make_descriptor(0, 1, 1));
+    launch_queue.push_back(make_descriptor(1, 0, 1));
+    launch_queue.push_back(make_descriptor(1, 1, 0));
+
+    // one reserved bit set
+    for (int index = 0; index < 16; index++)
+      launch_queue.push_back(make_descriptor(8, 1, 1, 16'(1) << index));
+    launch_queue.push_back(make_descriptor(24, 3, 2));
+
+    intest_launches = 1'b1;
+    retire_mode = RETIRE_IN_ORDER;
+    wait_until_idle(2000, "launches in internal test");
+    intest_launches = 1'b0;
+    retire_mode = RETIRE_NONE;
+
+    // group limit words of alternate bits, written and read back
+    apb_intest_write(REG_GROUP_LIMIT_LO, 32'h5555_5555, 1'b0);
+    apb_intest_write(REG_GROUP_LIMIT_HI, 32'h0000_AAAA, 1'b0);
+    apb_intest_read(REG_GROUP_LIMIT_LO, 32'h5555_5555, 1'b0);
+    apb_intest_read(REG_GROUP_LIMIT_HI, 32'h0000_AAAA, 1'b0);
+    apb_intest_write(REG_GROUP_LIMIT_LO, 32'hAAAA_AAAA, 1'b0);
+    apb_intest_write(REG_GROUP_LIMIT_HI, 32'h0000_5555, 1'b0);
+    apb_intest_read(REG_GROUP_LIMIT_LO, 32'hAAAA_AAAA, 1'b0);
+    apb_intest_read(REG_GROUP_LIMIT_HI, 32'h0000_5555, 1'b0);
+    apb_intest_write(REG_SLOT_LIMIT, 32'h0100_0004, 1'b1);
+
+    // every address bit
+    apb_intest_read(REG_CONTROL, 32'h1, 1'b0);
+    apb_intest_read(REG_SLOT_LIMIT, 32'd256, 1'b0);
+    apb_intest_read(REG_STATUS, 32'h0003_0000, 1'b0);
+    apb_intest_read(REG_ERR_COUNT, 32'(expect_count), 1'b0);
+    apb_intest_read(REG_BIST_STATUS, 32'h0, 1'b0);
+    apb_intest_read(12'h001, 32'h0, 1'b1);
+    apb_intest_read(12'h002, 32'h0, 1'b1);
+    for (int address_bit = 7; address_bit < 12; address_bit++)
+      apb_intest_read(12'(1) << address_bit, 32'h0, 1'b1);
+
+    tap_load(IR_WRAPPER_FUNCTIONAL);
+    wait_cycles(20);
+    apb_expect(REG_GROUP_LIMIT_LO, 32'hFFFF_FFFF, 32'hAAAA_AAAA, "GROUP_LIMIT_LO written in internal test");
+    apb_expect(REG_STATUS, 32'h0003_01FF, 32'h0003_0000, "STATUS after internal test");
+    set_group_limit(64'hFFFF_FFFF_FFFF);
+    check_counters();
+  endtask
+
+  // APB access in internal test. The completer sees the port one edge late
+  // and apb_ready comes from its flop, so the access phase is ended in the
+  // cycle before the edge at which the completer takes it.
+  task automatic apb_intest_access(input bit write, input logic [11:0] address, input logic [31:0] wdata,
+                                   output logic [31:0] rdata, output logic slverr);
+    int waits = 0;
+    @(negedge apb_clk);
+    apb_sel = 1'b1;
+    apb_enable = 1'b0;
+    apb_write = write;
+    apb_addr = address;
+    apb_wdata = wdata;
+    @(negedge apb_clk);
+    apb_enable = 1'b1;
+    forever begin
+      @(negedge apb_clk);
+      if (apb_ready === 1'b1)
+        break;
+      waits++;
+      if (waits > 2000) begin
+        fail($sformatf("APB access to %h in internal test never completed", address));
+        break;
+      end
+    end
+    rdata = apb_rdata;
+    slverr = apb_slverr;
+    apb_sel = 1'b0;
+    apb_enable = 1'b0;
+    apb_write = 1'b0;
+    if (write && slverr === 1'b0)
+      apb_track_write(address, wdata);
+  endtask
+
+  task automatic apb_intest_write(logic [11:0] address, logic [31:0] data, bit expect_error);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_intest_access(1'b1, address, data, rdata, slverr);
+    if (slverr !== expect_error)
+      fail($sformatf("APB write of %h to %h in internal test: slverr %b, expected %b", data, address, slverr,
+                     expect_error));
+  endtask
+
+  task automatic apb_intest_read(logic [11:0] address, logic [31:0] expected, bit expect_error);
+    logic [31:0] rdata;
+    logic        slverr;
+    apb_intest_access(1'b0, address, '0, rdata, slverr);
+    if (slverr !== expect_error || rdata !== expected)
+      fail($sformatf("APB read of %h in internal test: %h slverr %b, expected %h slverr %b", address, rdata,
+                     slverr, expected, expect_error));
+  endtask
+
   // RUN 10: LARGE GRIDS
   task automatic test_large();
-    longint packets = 475142;                // of the eight records below
+    longint packets = 475142 + 819;          // of the records below
     watchdog_ns = real'(packets) / LANES * 1.25 * 1.25 + 10000.0;
     start_run();
     enable_launches();
@@ -2388,7 +2627,42 @@ module expander_tb;
     launch_queue.push_back(make_descriptor(24, 1, 1));
     launch_queue.push_back(make_descriptor(24, 65535, 1));
     launch_queue.push_back(make_descriptor(8, 1, 1));
+
+    // planes that carry into the high part of z
+    launch_queue.push_back(make_descriptor(8, 2, 12));
+    launch_queue.push_back(make_descriptor(16, 1, 20));
+    launch_queue.push_back(make_descriptor(8, 1, 17));
+    launch_queue.push_back(make_descriptor(40, 3, 10));
+    launch_queue.push_back(make_descriptor(8, 1, 70));
+    launch_queue.push_back(make_descriptor(24, 2, 33));
+
+    // single rows, each followed by a narrow grid with no rows
+    for (int i = 0; i < 4; i++) begin
+      launch_queue.push_back(make_descriptor(8 + 4 * i, 1, 40));
+      launch_queue.push_back(make_descriptor(1 + 2 * i, 0, 2));
+    end
     wait_until_idle(int'(packets / LANES) + 8000, "large grids");
+    check_counters();
+    check_idle_status();
+  endtask
+
+  // RUN 11: EVERY REFCOUNT SLOT
+  // Records of 8,192 groups pass once through the ring, so every slot takes a
+  // high part in its bank, borrows it back and counts down to zero. With 33
+  // records in flight, the intake writes the high part of slot s + 32, which
+  // shares the bank and the low index bits of slot s, while slot s counts down.
+  task automatic test_slots();
+    watchdog_ns = 120000.0;
+    start_run();
+    apb_write_register(REG_SLOT_LIMIT, 32'd33);
+    enable_launches();
+    all_ready();
+    retire_mode = RETIRE_IN_ORDER;
+    for (int i = 0; i < 256; i++)
+      launch_queue.push_back(make_descriptor(64, 128, 1));
+    wait_until_idle(256 * 8192 / (8 * LANES) + 4000, "refcount slots");
+    if (releases_total != 256)
+      fail($sformatf("refcount slots: %0d of 256 records released", releases_total));
     check_counters();
     check_idle_status();
   endtask
@@ -2405,6 +2679,7 @@ module expander_tb;
       "bist": test_bist();
       "tap": test_tap();
       "large": test_large();
+      "slots": test_slots();
       default: fail($sformatf("no run named %s", test_name));
     endcase
   endtask
@@ -2440,3 +2715,60 @@ module expander_tb;
   end
 
 endmodule
+
+// MACRO FAULTS
+// Bound into the macro models. The instance that holds fail bit
+// expander_tb.fault_bit reads with bit 0 stuck at 1. The bit is found from
+// the instance path, which a flat netlist keeps in its escaped names.
+package macro_faults;
+
+  function automatic bit path_has(string path, string name);
+    for (int i = 0; i + name.len() <= path.len(); i++)
+      if (path.substr(i, i + name.len() - 1) == name)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  function automatic int fail_bit(string path);
+    if (path_has(path, ".u_store.u_macro."))
+      return 0;
+    for (int port = 0; port < 4; port++)
+      for (int half = 0; half < 2; half++)
+        if (path_has(path, $sformatf(".g_buffer_ram[%0d].g_half[%0d].u_ram.u_macro.", port, half)))
+          return 1 + 2 * port + half;
+    for (int bank = 0; bank < 4; bank++)
+      if (path_has(path, $sformatf(".g_bank_ram[%0d].u_ram.u_macro.", bank)))
+        return 9 + bank;
+    return -1;
+  endfunction
+
+endpackage
+
+module store_fault;
+  int own_bit;
+
+  initial own_bit = macro_faults::fail_bit($sformatf("%m"));
+
+  always @(expander_tb.fault_bit) begin
+    if (expander_tb.fault_bit == own_bit && own_bit >= 0)
+      force fakeram_256x128.rd_out[0] = 1'b1;
+    else
+      release fakeram_256x128.rd_out[0];
+  end
+endmodule
+
+module regfile_fault;
+  int own_bit;
+
+  initial own_bit = macro_faults::fail_bit($sformatf("%m"));
+
+  always @(expander_tb.fault_bit) begin
+    if (expander_tb.fault_bit == own_bit && own_bit >= 0)
+      force fakeregfile_64x64.rdata_out[0] = 1'b1;
+    else
+      release fakeregfile_64x64.rdata_out[0];
+  end
+endmodule
+
+bind fakeram_256x128 store_fault u_fault ();
+bind fakeregfile_64x64 regfile_fault u_fault ();

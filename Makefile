@@ -63,8 +63,13 @@ EARLY_INPUT ?= $(SYNTH_NETLIST)
 signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j 4
 
+# The whole sign-off from a clean checkout: every result is rebuilt up to the
+# GDS and the hand-off views, then the sign-off command and the project's own
+# checks run. Both run even when the first fails, and the target fails if
+# either did.
 signoff: $(MACRO_LIBS)
-	signoff run $(SIGNOFF_CONFIG) -j 4
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # CI
 # Every landing: the model's tests, the sign-off command's source checks,

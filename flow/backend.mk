@@ -65,7 +65,7 @@ $(FLOW_DIR)/signoff.def $(FLOW_DIR)/signoff.gds &: $(FLOW_DIR)/$(SIGNOFF_SOURCE)
 	ln -f $(FLOW_DIR)/$(SIGNOFF_SOURCE).def $(FLOW_DIR)/signoff.def
 	ln -f $(FLOW_DIR)/$(SIGNOFF_SOURCE).gds $(FLOW_DIR)/signoff.gds
 
-signoff: signoff-layout
+signoff: signoff-layout views
 
 signoff-timing: signoff-layout $(MACRO_LIBS)
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-timing

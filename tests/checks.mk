@@ -1,9 +1,10 @@
 # INPUTS
-# The checks read the finished layout once it exists, else the placed one.
-# Layout files are read as they are and never rebuilt from here.
+# The checks read the layout that sign-off reads (the ECO's, else the
+# finished one) once it exists, else the placed one. Layout files are read as
+# they are and never rebuilt from here.
 FLOW_DIR ?= build/flow
 CHECK_DIR := build/checks
-CHECK_LAYOUT := $(if $(wildcard $(FLOW_DIR)/final.def),final,3_place)
+CHECK_LAYOUT := $(if $(wildcard $(FLOW_DIR)/eco.def),eco,$(if $(wildcard $(FLOW_DIR)/final.def),final,3_place))
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_LAYOUT).def
 CHECK_NETLIST ?= $(if $(wildcard $(FLOW_DIR)/$(CHECK_LAYOUT).v),$(FLOW_DIR)/$(CHECK_LAYOUT).v,$(CHECK_DIR)/netlist/$(CHECK_LAYOUT).v)
 CHECK_CHAINS ?= $(CHECK_DIR)/scan_chains.json

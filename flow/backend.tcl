@@ -37,6 +37,24 @@ proc read_flow_modes {} {
   set_mode func
 }
 
+# DESIGN RULES ON MODE BITS
+# The TAP's wrapper mode bits are held by case analysis in every mode, so the
+# timer gives their buffer trees no slew and repair_design passes them by.
+# Sign-off still holds those nets to the slew limit (an INVx1 on 21 loads read
+# 338 ps at SS against 320), so design rules are repaired with the bits free
+# and the constraints are read again afterwards.
+set mode_bit_pins {u_tap.wrapper_intest*/QN u_tap.wrapper_extest*/QN}
+
+proc repair_design_mode_bits_free {args} {
+  foreach mode $::flow_modes {
+    set_mode $mode
+    unset_case_analysis [get_pins $::mode_bit_pins]
+  }
+  set_mode func
+  repair_design {*}$args
+  read_flow_modes
+}
+
 # STAGE REPORT
 # Slack in each scene (mode and corner) and the cell count, one key and value
 # a line, in the form of the placement report.

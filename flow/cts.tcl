@@ -111,8 +111,12 @@ foreach net [$block getNets] {
 puts "cts: $trunks trunk nets under the double rule"
 
 # MACRO HANG
-# Each macro clock pin joins the nearest leaf net that reaches its old net
-# through buffers alone, so no clock gate or inversion comes between.
+# Each macro gets a clock buffer of its own beside its clock pins, driven
+# from the net that feeds the nearest leaf buffer, so it sits at the level of
+# the registers' leaf buffers. The path to it is checked to reach its old net
+# through buffers alone, so no clock gate or inversion comes between. A
+# register-tree leaf net with a macro's pins on it (25 fF each) was seen at
+# 90 ps of slew at TT, over sign-off's 60 ps.
 proc net_source {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -147,8 +151,15 @@ foreach net $leaf_nets {
     lappend candidates [list $net {*}[[$driver getInst] getLocation]]
   }
 }
+set macro_pins {}
 foreach entry $macro_clock_pins {
   lassign $entry iterm root
+  dict lappend macro_pins [[$iterm getInst] getName] $entry
+}
+set macro_buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
+set macro_buffers 0
+dict for {macro entries} $macro_pins {
+  lassign [lindex $entries 0] iterm root
   lassign [$iterm getAvgXY] found x y
   set best {}
   set best_distance {}
@@ -164,12 +175,27 @@ foreach entry $macro_clock_pins {
     }
   }
   if {$best eq ""} {
-    error "cts: no leaf net of [$root getName] for [[$iterm getInst] getName]"
+    error "cts: no leaf net of [$root getName] for $macro"
   }
-  $iterm connect $best
-  puts [format "cts: %s/%s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double($dbu)}]]
+  set leaf_buffer [[net_source $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
+
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$macro_buffers]
+  set net [odb::dbNet_create $block clknet_macro_$macro_buffers]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  foreach entry $entries {
+    [lindex $entry 0] connect $net
+  }
+  lappend leaf_nets $net
+  incr macro_buffers
+  puts [format "cts: %s on its own buffer, fed from %s, %.1f um from the leaf buffer" $macro \
+    [$feed getName] [expr {$best_distance / double($dbu)}]]
 }
+detailed_placement
 
 # SCAN ENABLE
 # scan_en is held low by case analysis in this mode, so it is buffered as a
@@ -228,7 +254,8 @@ write_stage_report $out/4_1_tree.txt
 # the extracted wires are lighter than the estimate at the fast corner.
 set setup_margin 15
 set hold_margin 15
-repair_design
+set design_margin 10
+repair_design_mode_bits_free -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -46,7 +46,7 @@ foreach net [$block getNets] {
 set setup_margin 5
 set hold_margin 10
 global_route -start_incremental
-repair_design
+repair_design_mode_bits_free -slew_margin 5 -cap_margin 5
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 

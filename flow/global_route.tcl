@@ -26,11 +26,13 @@ write_stage_report $out/5_1_grt_before.txt
 
 # REPAIR
 # The wires of the global route are longer than the placement estimate, so
-# the margins of the tree stage are repaired once more.
+# the margins of the tree stage are repaired once more. Slew and load keep
+# 10 % in hand for the difference between this estimate and extraction.
 set setup_margin 10
 set hold_margin 10
+set design_margin 10
 global_route -start_incremental
-repair_design
+repair_design_mode_bits_free -slew_margin $design_margin -cap_margin $design_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

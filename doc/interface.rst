@@ -387,11 +387,14 @@ Resets
        finishes, and its result stays readable.
 
 Each reset is asserted asynchronously and released through a two-flop
-synchronizer in its own clock, so its logic leaves reset two or three of its
-clock cycles after the reset input rises. No port accepts a transfer while
-the logic behind it is in reset. Outputs reach their reset values from the
-second ``clk`` edge after ``rst_n`` falls. A retire notice in the three cycles
-after ``rst_n`` rises is either discarded or counted as stray.
+synchronizer in its own clock. The logic behind it is still in reset at the
+first two edges of that clock after the reset input rises, and normally
+leaves reset at the third. A rise too close to the first edge can delay this
+by one edge. No port accepts a transfer while the logic behind it is in
+reset. Outputs reach their reset values from the second ``clk`` edge after
+``rst_n`` falls. A retire notice at the first two ``clk`` edges after
+``rst_n`` rises is discarded, and one at the third is either discarded or
+counted as stray.
 
 An APB read of a core register during a core reset, or after it until the
 core has its configuration again, ends after one wait state with
@@ -429,6 +432,8 @@ through the 24 scan chains with ``scan_en`` high.
 
 An input cell drives the core from what it last captured, which is unknown
 after power-up. Internal test is therefore entered with the ports still and
-the cells loaded by scan, or from external test. The APB output cells add a
-register to ``apb_ready`` in the test modes, so APB accesses are not used
-while the wrapper is in a test mode.
+the cells loaded by scan, or from external test. In internal test the core
+sees each input one clock late, APB inputs included, and in external test the
+APB outputs come from the output cells. APB accesses are therefore meant for
+functional mode, and a tester that uses them in internal test must hold each
+input a cycle longer.

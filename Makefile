@@ -66,19 +66,21 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 # The whole sign-off from a clean checkout: every result is rebuilt up to the
 # GDS and the hand-off views, then the sign-off command and the project's own
 # checks run. Both run even when the first fails, and the target fails if
-# either did.
+# either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+SIGNOFF_ARGS ?=
 signoff: $(MACRO_LIBS)
-	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 || status=1; \
+	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # CI
-# Every landing: the model's tests, the sign-off command's source checks,
-# the flow through placement with its floorplan rules (and their failing
-# case), equivalence of the placed netlist, and the constraints of every
-# mode on the placed design. Each step runs even when an earlier one fails,
+# Every landing: the model's tests, the sign-off command's source checks
+# with mutants and (from the RTL freeze) coverage, the flow through
+# placement with its floorplan rules (and their failing case), equivalence
+# of the placed netlist, and the constraints of every mode on the placed
+# design. Each step runs even when an earlier one fails,
 # and the last line counts them.
 CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
-CI_SIGNOFF_CHECKS := lock,design,bench
+CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-signoff ci-early
 ci-model:

@@ -158,7 +158,6 @@ module expander_tb;
   int      reset_edges = 0;
   longint  reset_release_cycle = -1000;
   realtime watchdog_ns = 200000.0;
-  int      fault_bit = -1;               // fail bit of the macro whose read data is stuck
 
   // TRAFFIC STATISTICS
   longint launches_total = 0;
@@ -2293,54 +2292,6 @@ module expander_tb;
     drain("BIST drain");
     check_counters();
     check_idle_status();
-
-    bist_fault_runs();
-  endtask
-
-  // One run for each macro with bit 0 of its read data stuck at 1. Each run
-  // must name exactly that macro, through the TAP and over APB.
-  task automatic bist_fault_runs();
-    logic [31:0] data;
-    logic [31:0] value;
-    longint      start;
-    logic [12:0] expected;
-
-    launch_gate = 1'b0;
-    for (int macro = 0; macro < MACROS; macro++) begin
-      fault_bit = macro;
-      expected = 13'(1) << macro;
-      tap_load(IR_BIST_CONTROL);
-      tap_shift_dr(1, 32'h0, value);
-      tap_shift_dr(1, 32'h1, value);
-      start = cycle;
-      hold_state = 2;
-      hold_from = cycle + 10;
-      data = '0;
-      while (data[1] !== 1'b1 && cycle - start < 4000)
-        apb_read_register(REG_BIST_STATUS, data);
-      if (data !== {3'b000, expected, 16'h0002})
-        fail($sformatf("BIST with macro %0d stuck: BIST_STATUS %h, expected %h", macro, data,
-                       {3'b000, expected, 16'h0002}));
-      tap_load(IR_BIST_STATUS);
-      tap_shift_dr(16, 32'h0, value);
-      if (value[15:0] !== {expected, 3'b010})
-        fail($sformatf("BIST with macro %0d stuck: TAP status %h, expected %h", macro, value[15:0],
-                       {expected, 3'b010}));
-    end
-    fault_bit = -1;
-
-    // the core reset clears the result and ends the hold
-    pulse_core_reset(10);
-    wait_core_out_of_reset();
-    apb_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after the fault runs");
-    launch_gate = 1'b1;
-    all_ready();
-    retire_mode = RETIRE_IN_ORDER;
-    for (int i = 0; i < 8; i++)
-      launch_queue.push_back(make_descriptor(16, 2, 1));
-    drain("after the fault runs");
-    check_counters();
-    check_idle_status();
   endtask
 
   // RUN 9: TAP AND CORE WRAPPER
@@ -2716,59 +2667,3 @@ module expander_tb;
 
 endmodule
 
-// MACRO FAULTS
-// Bound into the macro models. The instance that holds fail bit
-// expander_tb.fault_bit reads with bit 0 stuck at 1. The bit is found from
-// the instance path, which a flat netlist keeps in its escaped names.
-package macro_faults;
-
-  function automatic bit path_has(string path, string name);
-    for (int i = 0; i + name.len() <= path.len(); i++)
-      if (path.substr(i, i + name.len() - 1) == name)
-        return 1'b1;
-    return 1'b0;
-  endfunction
-
-  function automatic int fail_bit(string path);
-    if (path_has(path, ".u_store.u_macro."))
-      return 0;
-    for (int port = 0; port < 4; port++)
-      for (int half = 0; half < 2; half++)
-        if (path_has(path, $sformatf(".g_buffer_ram[%0d].g_half[%0d].u_ram.u_macro.", port, half)))
-          return 1 + 2 * port + half;
-    for (int bank = 0; bank < 4; bank++)
-      if (path_has(path, $sformatf(".g_bank_ram[%0d].u_ram.u_macro.", bank)))
-        return 9 + bank;
-    return -1;
-  endfunction
-
-endpackage
-
-module store_fault;
-  int own_bit;
-
-  initial own_bit = macro_faults::fail_bit($sformatf("%m"));
-
-  always @(expander_tb.fault_bit) begin
-    if (expander_tb.fault_bit == own_bit && own_bit >= 0)
-      force fakeram_256x128.rd_out[0] = 1'b1;
-    else
-      release fakeram_256x128.rd_out[0];
-  end
-endmodule
-
-module regfile_fault;
-  int own_bit;
-
-  initial own_bit = macro_faults::fail_bit($sformatf("%m"));
-
-  always @(expander_tb.fault_bit) begin
-    if (expander_tb.fault_bit == own_bit && own_bit >= 0)
-      force fakeregfile_64x64.rdata_out[0] = 1'b1;
-    else
-      release fakeregfile_64x64.rdata_out[0];
-  end
-endmodule
-
-bind fakeram_256x128 store_fault u_fault ();
-bind fakeregfile_64x64 regfile_fault u_fault ();

@@ -262,7 +262,12 @@ Floorplan
 ---------
 
 The outline is a 3:2 rectangle at 56 % utilization (standard cells and
-macros over the core area), fixed at RTL freeze.
+macros over the core area), fixed at RTL freeze. The core area is the scan
+netlist's cell area (8,373.9 µm²) grown by 12 % for taps, the clock trees,
+hold buffers and repair, plus the 13 macros (4,213.4 µm²), over 0.56. That
+gives 24,272 µm², which rounds up to 472 rows, a core of 191.16 x 127.44 µm
+and a die of 195.48 x 131.76 µm (25,756 µm²) with 2.16 µm on each side. The
+routed layout used 9,292.7 µm² of cells, 55.5 % of the core with the macros.
 
 .. list-table::
    :header-rows: 1
@@ -386,3 +391,13 @@ The release output stage has three entries rather than two. The store read
 is requested from a flop, so one read can be granted in the cycle that
 ``release_ready`` falls, and the third entry takes its row. With two entries
 the release rate would drop to two records every three cycles.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``b791fd2``, the last change to ``rtl/``, after
+the first whole sign-off run on a routed layout (runs backend-01 to
+backend-03) called for no RTL change. From here on an RTL change needs a
+reason from a sign-off report, a review finding or a failing test, and the
+commit that makes it gives that reason. Coverage runs in CI from the freeze
+on.

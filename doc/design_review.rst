@@ -48,7 +48,8 @@ First review
      - The grid is designed for the local density, with macro grids over
        every SRAM and M8/M9 straps under the bump pattern. Static IR is
        analysed at the floorplan before the outline is fixed.
-     - Early IR at the floorplan (run flow-05: 0.50 %), sign-off ``ir``.
+     - Early IR at the floorplan (run flow-05: 0.50 %), sign-off ``ir`` on
+       the routed layout (run backend-03: 1.56 % against 2.4 %).
    * - R4
      - medium
      - Record A in slot 0 with packets out, a core reset, and record B in

@@ -6,3 +6,6 @@ flow-04,placement (grid trial),94.9,0.0,-4.1,0,,9753.7,69185
 flow-05,placement,47.8,0.0,-4.1,0,,9751.3,69292
 lanes-2,placement (LANES = 2 trial),70.1,0.0,-2.9,0,,8873.1,62687
 lanes-3,placement (LANES = 3 trial),38.9,0.0,-4.8,0,,9249.6,65124
+backend-01,GDS (whole sign-off),40.6,0.0,8.7,0,0,9360.5,69073
+backend-02,GDS (timing sign-off),56.6,0.0,7.9,0,0,9292.7,68194
+backend-03,GDS (whole sign-off),42.1,0.0,7.5,0,0,9304.9,68215

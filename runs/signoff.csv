@@ -1,0 +1,21 @@
+name,figure,value
+expander,bench_cycles,2928
+expander,bench_cycles_per_launch,4
+expander,bench_groups_per_cycle,16
+expander,bench_lanes,2
+expander,bench_steady_end_ns,1615
+expander,bench_steady_start_ns,335
+expander,cell_area_um2,9304.93
+expander,core_area_um2,24361.4
+expander,die_area_um2,25756.4
+expander,excepted_endpoints,730
+expander,exceptions,33
+expander,groups_per_lane_cycle,8
+expander,hold_slack_ns,0.008152
+expander,max_delays_ns,11.25
+expander,period_ns,1.25
+expander,power_mw,53.9599
+expander,setup_slack_ns,0.063008
+expander,synth_cells,57539
+expander,timed_endpoints,112054
+expander,wire_length_um,506361

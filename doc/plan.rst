@@ -344,7 +344,7 @@ corner and add up to within 1 % of the whole block's synthesis.
      - 62,700
    * - routed, with clock trees and hold buffers
      - 53,100
-     - 66,900
+     - 68,200
 
 The refcount row carries the difference. Each of the 256 slots holds 17
 flops (13-bit low part, in-flight, done, high-is-zero and borrow state) and

@@ -108,3 +108,15 @@ Not checked
   level.
 - ``make checks`` reads ``final.def``; the scan chain description is traced
   from that layout rather than taken from the flow.
+
+Clean rebuild
+-------------
+
+``make signoff`` on a fresh clone of commit ``03c0a39``, with an empty build
+folder and no HOME, rebuilt synthesis, the layout, the GDS and the views,
+and ran the whole sign-off and the project's own checks in 61 minutes. The
+verdict was again SIGNOFF PASS (28 passed), and the ``record`` check found
+all 22 figures within 2 % of ``runs/signoff.csv``: setup +63.0 ps, hold
++8.2 ps, 68,215 cells and 53.96 mW, as above. The own checks gave the same
+results. ``lock`` had nothing to compare in that clone, which lies outside
+the project's usual folder, and the run in the working checkout passed it.

@@ -126,3 +126,11 @@ min = 8.0                       # lanes x 8 groups a cycle
 [[goal]]
 figure = "bench_cycles_per_launch"
 max = 4.0
+
+# OUTLINE
+# 3:2 at 56 % utilization, set at the RTL freeze: die 195.48 x 131.76 um
+# (core 191.16 x 127.44 um) from the frozen RTL's scan netlist and macros.
+
+[[goal]]
+figure = "die_area_um2"
+max = 25757.0

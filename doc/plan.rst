@@ -266,8 +266,30 @@ macros over the core area), fixed at RTL freeze. The core area is the scan
 netlist's cell area (8,373.9 µm²) grown by 12 % for taps, the clock trees,
 hold buffers and repair, plus the 13 macros (4,213.4 µm²), over 0.56. That
 gives 24,272 µm², which rounds up to 472 rows, a core of 191.16 x 127.44 µm
-and a die of 195.48 x 131.76 µm (25,756 µm²) with 2.16 µm on each side. The
-routed layout used 9,292.7 µm² of cells, 55.5 % of the core with the macros.
+and a die of 195.48 x 131.76 µm (25,756 µm²) with 2.16 µm on each side.
+
+Utilization counts every standard cell with the macros and leaves out fill
+and decap, which only occupy what is left. On the routed layout of backend-03
+(layout from commit 6739660) that is 9,438.7 µm² of cells and 4,213.4 µm² of
+macros over the 24,361.4 µm² core, or 56.0 %, the figure that ``make
+check-floorplan-routed`` prints. The cells are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cells
+     - area (µm²)
+   * - logic, scan, clock tree, repair and hold buffers, ties
+     - 9,305.0
+   * - well taps (4,586)
+     - 133.7
+   * - fill and decap, not counted
+     - 9,553.6
+
+Sign-off's ``cell_area_um2`` (9,304.9 µm²) leaves out the taps, which gives
+55.5 % with the macros. From the scan netlist's 8,373.9 µm², the counted
+cells grew by 12.7 % against the planned 12 %, and the core's rounding up to
+whole rows absorbed the difference.
 
 .. list-table::
    :header-rows: 1

@@ -15,7 +15,8 @@ PLACE_INPUTS := flow/place.tcl flow/checks.tcl flow/scan_stitch.tcl $(FLOW_SETTI
 IR_INPUTS := flow/ir_early.tcl flow/checks.tcl $(FLOW_SETTINGS) signoff/expander.limits.toml $(SDC_FILES) \
   $(FLOW_DIR)/pdn.stamp
 
-.PHONY: floorplan pdn place ir-early scan-chains check-floorplan check-floorplan-bad picture flow-clean FORCE
+.PHONY: floorplan pdn place ir-early scan-chains check-floorplan check-floorplan-routed check-floorplan-bad picture \
+  flow-clean FORCE
 floorplan: $(FLOW_DIR)/1_floorplan.odb
 pdn: $(FLOW_DIR)/2_pdn.odb
 place: $(FLOW_DIR)/3_place.odb
@@ -62,6 +63,11 @@ $(FLOW_DIR)/scan_chains.json: $(FLOW_DIR)/3_place.def scripts/scan_chains.py $(F
 
 check-floorplan: $(FLOW_DIR)/3_place.def
 	python3 scripts/check_floorplan.py --def $< --settings $(FLOW_SETTINGS)
+
+# The same rules on the layout that sign-off reads, read as it is.
+check-floorplan-routed:
+	test -f $(FLOW_DIR)/signoff.def || { echo "$(FLOW_DIR)/signoff.def not found"; exit 1; }
+	python3 scripts/check_floorplan.py --def $(FLOW_DIR)/signoff.def --settings $(FLOW_SETTINGS)
 
 # The bad case must fail on its violations (exit 1), not on unreadable input.
 check-floorplan-bad:

@@ -30,6 +30,7 @@ class Check:
     def __init__(self):
         self.failures = []
         self.passes = 0
+        self.figures = {}
 
     def expect(self, condition, message):
         if condition:
@@ -55,6 +56,8 @@ def check_outline(check, design, masters, settings):
                  and abs(core[1] - die[1] - margin) < 0.01 and abs(die[3] - core[3] - margin) < 0.01,
                  f"outline: core is not {margin} um inside the die")
 
+    # Utilization counts every standard cell (logic, taps, clock tree, repair
+    # and hold buffers) and the macros, and leaves out fill and decap.
     cell_area = macro_area = 0.0
     for name, comp in design["components"].items():
         master = masters.get(comp["master"])
@@ -63,9 +66,13 @@ def check_outline(check, design, masters, settings):
         area = master["size"][0] * master["size"][1]
         if master["class"] == "BLOCK":
             macro_area += area
-        else:
+        elif master.get("subclass") != "SPACER":
             cell_area += area
     utilization = (cell_area + macro_area) / (width * height)
+    check.figures["utilization_pct"] = 100 * utilization
+    check.figures["cell_area_um2"] = cell_area
+    check.figures["macro_area_um2"] = macro_area
+    check.figures["core_area_um2"] = width * height
     target = float(settings["utilization"])
     growth = float(settings["cell_growth"])
     # The placed design lies between the scan netlist (the target less the
@@ -248,6 +255,10 @@ def main():
     for failure in check.failures:
         print(f"FAIL {failure}")
     lengths = [chain["length"] for chain in chains]
+    figures = check.figures
+    print(f"check_floorplan: utilization {figures['utilization_pct']:.1f} % "
+          f"(cells {figures['cell_area_um2']:.1f} um2, macros {figures['macro_area_um2']:.1f} um2, "
+          f"core {figures['core_area_um2']:.1f} um2)")
     print(f"check_floorplan: {check.passes} checks passed, {len(check.failures)} failed; "
           f"chains {min(lengths)} to {max(lengths)} flops")
     return 1 if check.failures else 0

@@ -78,6 +78,7 @@ def read_lefs(paths):
                     continue
                 elif words[0] == "CLASS" and pin is None:
                     master["class"] = words[1]
+                    master["subclass"] = words[2] if len(words) > 2 and words[2] != ";" else None
                 elif words[0] == "SIZE":
                     master["size"] = (float(words[1]), float(words[3]))
                 elif words[0] == "PIN":

@@ -307,3 +307,52 @@ reason = "BIST pass and fail bits, static once done is set, captured only while 
 scheme = "static"
 from = ["u_tap.wrapper_intest*", "u_tap.wrapper_extest*"]
 reason = "wrapper mode, set by a TAP instruction before a test starts and held while it runs; each mode's SDC fixes it by case analysis"
+
+# FAULTS
+# Each is planted in a copy of the project. The bench faults patch the RTL.
+# The others damage the built netlist or layout (tests/faults.mk) and run the
+# project's own check on it, which must pass on a clean copy and fail here.
+[[fault]]
+name = "late_done"
+patch = "tests/cases/faults/late_done.patch"
+fails = "bench"
+
+[[fault]]
+name = "release_order"
+patch = "tests/cases/faults/release_order.patch"
+fails = "bench"
+
+[[fault]]
+name = "reset_unknown"
+patch = "tests/cases/faults/reset_unknown.patch"
+command = "make check-reset-unknown"
+says = "RESET UNKNOWN FAIL"
+needs = ["build/flow/final.v", "build/flow/final.def"]
+
+[[fault]]
+name = "scan_chain_break"
+build = "make fault-scan-chain"
+command = "make check-scan-shift"
+says = "SCAN SHIFT FAIL"
+needs = ["build/flow/final.v", "build/flow/final.def"]
+
+[[fault]]
+name = "wrapper_output_swap"
+build = "make fault-output-ports"
+command = "make check-extest"
+says = "EXTEST FAIL"
+needs = ["build/flow/final.v", "build/flow/final.def"]
+
+[[fault]]
+name = "slvt_share"
+build = "make fault-slvt"
+command = "make check-vt-mix"
+says = "VT MIX FAIL"
+needs = ["build/flow/final.v", "build/flow/final.def"]
+
+[[fault]]
+name = "pin_off_edge"
+build = "make fault-pin-edge"
+command = "make check-floorplan-routed"
+says = "launch_valid: not on the top edge"
+needs = ["build/flow/signoff.def"]

@@ -111,7 +111,7 @@ check-reset-unknown-bad:
 	rm -rf $(CHECK_DIR)/bad/reset_rtl
 	mkdir -p $(CHECK_DIR)/bad/reset_rtl/rtl
 	cp $(RTL_FILES) $(CHECK_DIR)/bad/reset_rtl/rtl/
-	patch -p1 -d $(CHECK_DIR)/bad/reset_rtl < tests/cases/reset_unknown_bad.patch
+	patch -p1 -d $(CHECK_DIR)/bad/reset_rtl < tests/cases/faults/reset_unknown.patch
 	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(CHECK_DIR)/bad/reset_rtl/,$(RTL_FILES)) \
 	  tests/gate/reset_tb.sv > $(CHECK_DIR)/bad/reset_rtl.f
 	$(call rtl_sim,reset_tb,$(CHECK_DIR)/bad/reset_rtl.f) > $(CHECK_DIR)/bad/reset_unknown.log 2>&1 || true

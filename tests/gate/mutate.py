@@ -1,12 +1,20 @@
 #!/usr/bin/env python3
 import argparse
 import json
+import os
 import re
 import sys
 
 
 def flops(description, chain):
     return [cell for cell in description["chains"][chain]["cells"] if cell["kind"] == "flop"]
+
+
+# A new file replaces the output, so that a link to the old one keeps it.
+def write_text(path, text):
+    with open(path + ".new", "w") as handle:
+        handle.write(text)
+    os.replace(path + ".new", path)
 
 
 def escaped(name):
@@ -39,8 +47,7 @@ def break_chain(args):
     _, _, bypass_net = scan_input(chain[args.position - 1]["name"])
     first, last, old_net = scan_input(chain[args.position]["name"])
     text = text[:first] + bypass_net + text[last:]
-    with open(args.output, "w") as handle:
-        handle.write(text)
+    write_text(args.output, text)
     print(f"mutate: chain {args.chain} position {args.position} ({chain[args.position]['name']}) "
           f"takes SI from {bypass_net} instead of {old_net}")
 
@@ -54,9 +61,89 @@ def reverse_chain(args):
     names = [cell["name"] for cell in chain]
     for cell, name in zip(chain, reversed(names)):
         cell["name"] = name
-    with open(args.output, "w") as handle:
-        json.dump(description, handle, indent=1)
+    write_text(args.output, json.dumps(description, indent=1))
     print(f"mutate: chain {args.chain} lists its {len(names)} flops in reverse order")
+
+
+# The cells that drive two output ports trade outputs, so the ports carry
+# each other's bits.
+def swap_ports(args):
+    with open(args.netlist) as handle:
+        text = handle.read()
+    places = []
+    for port in args.ports:
+        found = [match for match in re.finditer(r"\.\w+\(" + re.escape(port) + r"\)", text)]
+        if len(found) != 1:
+            raise ValueError(f"port {port} has {len(found)} pin connections, not one")
+        places.append((found[0].start(), found[0].end(), found[0].group(0)))
+    (first, first_end, first_pin), (second, second_end, second_pin) = sorted(places)
+    first_new = first_pin.replace(args.ports[0], args.ports[1]) if args.ports[0] in first_pin else \
+        first_pin.replace(args.ports[1], args.ports[0])
+    second_new = second_pin.replace(args.ports[1], args.ports[0]) if args.ports[1] in second_pin else \
+        second_pin.replace(args.ports[0], args.ports[1])
+    text = text[:first] + first_new + text[first_end:second] + second_new + text[second_end:]
+    write_text(args.output, text)
+    print(f"mutate: {first_pin} and {second_pin} trade ports")
+
+
+# Logic cells are swapped to SLVT in the order listed until their share
+# passes the given percentage.
+def swap_slvt(args):
+    flavour = re.compile(r"_ASAP7_75t_(R|L|SL)$")
+    physical = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+    with open(args.def_file) as handle:
+        lines = handle.readlines()
+    inside = False
+    logic = []
+    slvt = 0
+    for number, line in enumerate(lines):
+        if line.startswith("COMPONENTS "):
+            inside = True
+        elif line.startswith("END COMPONENTS"):
+            break
+        elif inside:
+            words = line.split()
+            if len(words) >= 3 and words[0] == "-":
+                match = flavour.search(words[2])
+                if match and not physical.match(words[2]):
+                    logic.append(number)
+                    slvt += match.group(1) == "SL"
+    if not logic:
+        raise ValueError(f"{args.def_file} has no logic cells")
+    swapped = 0
+    for number in logic:
+        if 100.0 * slvt / len(logic) > args.share_pct:
+            break
+        words = lines[number].split()
+        master = words[2]
+        if master.endswith("_SL"):
+            continue
+        lines[number] = lines[number].replace(" " + master + " ", " " + flavour.sub("_ASAP7_75t_SL", master) + " ", 1)
+        slvt += 1
+        swapped += 1
+    write_text(args.output, "".join(lines))
+    print(f"mutate: {swapped} logic cells swapped to SLVT, {100.0 * slvt / len(logic):.1f} % of {len(logic)}")
+
+
+# A placed pin moves to the middle of the die, off its edge.
+def move_pin(args):
+    with open(args.def_file) as handle:
+        text = handle.read()
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    if not die:
+        raise ValueError(f"{args.def_file} has no DIEAREA")
+    pins = text.index("\nPINS ")
+    start = text.find("\n    - " + args.pin + " ", pins)
+    if start < 0:
+        raise ValueError(f"no pin {args.pin}")
+    placed = re.compile(r"\+ (FIXED|PLACED) \( (-?\d+) (-?\d+) \)").search(text, start)
+    if not placed or text.find(";", start) < placed.start():
+        raise ValueError(f"pin {args.pin} is not placed")
+    middle = f"+ {placed.group(1)} ( {(int(die.group(1)) + int(die.group(3))) // 2} " \
+             f"{(int(die.group(2)) + int(die.group(4))) // 2} )"
+    text = text[:placed.start()] + middle + text[placed.end():]
+    write_text(args.output, text)
+    print(f"mutate: pin {args.pin} moved from ({placed.group(2)}, {placed.group(3)}) to the middle of the die")
 
 
 def main():
@@ -72,12 +159,23 @@ def main():
     reversed_chain.add_argument("--chains", required=True)
     reversed_chain.add_argument("--chain", type=int, required=True)
     reversed_chain.add_argument("--output", required=True)
+    swapped = commands.add_parser("swap-ports")
+    swapped.add_argument("--netlist", required=True)
+    swapped.add_argument("--ports", nargs=2, required=True)
+    swapped.add_argument("--output", required=True)
+    slvt = commands.add_parser("swap-slvt")
+    slvt.add_argument("--def", dest="def_file", required=True)
+    slvt.add_argument("--share-pct", type=float, required=True)
+    slvt.add_argument("--output", required=True)
+    moved = commands.add_parser("move-pin")
+    moved.add_argument("--def", dest="def_file", required=True)
+    moved.add_argument("--pin", required=True)
+    moved.add_argument("--output", required=True)
     args = parser.parse_args()
+    actions = {"break-chain": break_chain, "reverse-chain": reverse_chain, "swap-ports": swap_ports,
+               "swap-slvt": swap_slvt, "move-pin": move_pin}
     try:
-        if args.command == "break-chain":
-            break_chain(args)
-        else:
-            reverse_chain(args)
+        actions[args.command](args)
     except (OSError, KeyError, IndexError, ValueError) as error:
         print(f"mutate: {error}", file=sys.stderr)
         return 2

@@ -1,0 +1,25 @@
+# PLANTED FAULTS
+# Sign-off's faults check runs each target in a copy of the project and its
+# build, then the own check that must fail on it. Each file is replaced, not
+# written through, because the finished and sign-off layouts are links to one
+# file.
+.PHONY: fault-scan-chain fault-output-ports fault-slvt fault-pin-edge
+
+# Chain 5 loses the flop at position 200.
+fault-scan-chain: check-views
+	python3 tests/gate/mutate.py break-chain --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	  --chain 5 --position 200 --output $(CHECK_NETLIST)
+
+# Two dispatch data bits leave on each other's pins, which scan cannot see.
+fault-output-ports:
+	python3 tests/gate/mutate.py swap-ports --netlist $(CHECK_NETLIST) \
+	  --ports 'dispatch0_data[3]' 'dispatch0_data[4]' --output $(CHECK_NETLIST)
+
+# Logic cells go to SLVT until 30 % of them are, past the 28 % bar.
+fault-slvt:
+	python3 tests/gate/mutate.py swap-slvt --def $(CHECK_DEF) --share-pct 30 --output $(CHECK_DEF)
+
+# launch_valid leaves the top edge for the middle of the die.
+fault-pin-edge:
+	python3 tests/gate/mutate.py move-pin --def $(FLOW_DIR)/signoff.def --pin launch_valid \
+	  --output $(FLOW_DIR)/signoff.def

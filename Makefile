@@ -17,6 +17,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/checks.mk
+-include tests/handoff.mk
 -include tests/faults.mk
 
 # SYNTHESIS AND EQUIVALENCE

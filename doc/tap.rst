@@ -19,7 +19,10 @@ The controller has the standard 16 states and a 4-bit instruction register. We f
 Instruction map
 ---------------
 
-All data registers shift least significant bit first.
+The table is complete for the frozen RTL. The hand-off's TAP sequences take
+every code and register length from it, and ``make test-handoff`` stops when
+a code or the IDCODE differs from the RTL package. The instruction register
+is 4 bits long, and all registers shift least significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -132,6 +135,16 @@ Running BIST through the TAP
 1. Load BIST_CONTROL and shift a 1-bit data register of 0, then of 1. The run starts at the Update-DR of the second scan. The first scan can be left out when the level is known to be low, as after Test-Logic-Reset.
 2. Wait at least 200 TCK cycles at 50 MHz in Run-Test/Idle, or poll BIST_STATUS until ``done`` is 1.
 3. Load BIST_STATUS and shift 16 bits. The macros passed when ``done`` and ``pass`` are 1. Otherwise the fail bits name the failing macros.
+
+The run needs 2,565 core cycles after the start level reaches the core, and
+``done`` then takes up to three TCK edges to reach the status register. With
+one core cycle for the start level to be seen, that is 3.27 us or 163.4 TCK
+cycles at 50 MHz. The wait of 200 cycles (4.0 us) adds 20 % and rounds up to
+tens. The core reset must have ended before the start, and ``scan_mode`` and
+``scan_en`` must be low.
+
+The production test notes give this sequence as an SVF file with the expected
+TDO, and the gate-level BIST check applies the same steps.
 
 .. list-table:: BIST_STATUS data register
    :header-rows: 1

@@ -118,8 +118,10 @@ check-reset-unknown-bad:
 	@$(call expect_failure,$(CHECK_DIR)/bad/reset_unknown.log,RESET UNKNOWN FAIL)
 
 # MEMORY BIST
-# One run on good models, then one for each macro with a column of its model
-# stuck at 0. The macros are listed in fail-bit order.
+# The bench applies TAP vectors written from the BIST sequence that the
+# hand-off's SVF comes from, one folder for each expected result: one run on
+# good models, then one for each macro with a column of its model stuck at 0.
+# The macros are listed in fail-bit order.
 BIST_DIR := $(CHECK_DIR)/bist
 BIST_MACROS := u_store.u_macro \
   g_buffer_ram[0].g_half[0].u_ram.u_macro g_buffer_ram[0].g_half[1].u_ram.u_macro \
@@ -129,31 +131,40 @@ BIST_MACROS := u_store.u_macro \
   g_bank_ram[0].u_ram.u_macro g_bank_ram[1].u_ram.u_macro g_bank_ram[2].u_ram.u_macro g_bank_ram[3].u_ram.u_macro
 BIST_FILES = $(CELL_MODELS) $(CHECK_FLAVOURS) $(BIST_DIR)/models/fakeram_256x128.sv \
   $(BIST_DIR)/models/fakeregfile_64x64.sv $(CHECK_NETLIST) rtl/expander_pkg.sv tests/gate/bist_tb.sv
+TAP_SEQUENCES = python3 scripts/tap_sequences.py --tap-map doc/tap.rst --package rtl/expander_pkg.sv
 
 $(BIST_DIR)/files.f: check-views
 	rm -rf $(BIST_DIR)
 	mkdir -p $(BIST_DIR)
 	python3 tests/gate/stuck_models.py --output $(BIST_DIR)/models $(MACRO_MODELS)
+	$(TAP_SEQUENCES) --svf $(BIST_DIR)/svf --vectors $(BIST_DIR)/vectors --target check-bist
 	printf '%s\n' $(BIST_FILES) > $@
 
 check-bist: $(BIST_DIR)/files.f
-	$(call gate_sim,bist_tb,$<,$(CHECK_SDF),+expect_fail=none) > $(BIST_DIR)/good.log 2>&1 || true
+	$(call gate_sim,bist_tb,$<,$(CHECK_SDF),+vectors=$(BIST_DIR)/vectors/pass) > $(BIST_DIR)/good.log 2>&1 || true
 	grep -q '^BIST PASS' $(BIST_DIR)/good.log || { tail -20 $(BIST_DIR)/good.log; exit 1; }
 	@echo "good models: $$(grep '^TAP BIST_STATUS' $(BIST_DIR)/good.log), $$(grep '^APB BIST_STATUS' $(BIST_DIR)/good.log)"
+	@grep '^BIST RUN' $(BIST_DIR)/good.log
 	@failed=0; bit=0; for macro in $(BIST_MACROS); do \
 	  log=$(BIST_DIR)/stuck_$$bit.log; \
-	  $(call gate_sim,bist_tb,$<,$(CHECK_SDF),"+stuck_macro=$$macro" +expect_fail=$$bit) > $$log 2>&1 || true; \
+	  $(call gate_sim,bist_tb,$<,$(CHECK_SDF),"+stuck_macro=$$macro" +vectors=$(BIST_DIR)/vectors/fail_$$bit) \
+	    > $$log 2>&1 || true; \
 	  if grep -q '^BIST PASS' $$log; then verdict=pass; else verdict=FAIL; failed=$$((failed + 1)); fi; \
 	  echo "stuck $$macro: $$(grep '^TAP BIST_STATUS' $$log), $$(grep '^APB BIST_STATUS' $$log), $$verdict"; \
 	  bit=$$((bit + 1)); \
 	done; test $$failed -eq 0
 
-# A run that must pass, with a column of refcount bank 2 stuck.
+# Two runs that must fail: a column of refcount bank 2 stuck against the
+# vectors of a passing run, and good models read after half the wait.
 check-bist-bad: $(BIST_DIR)/files.f
 	mkdir -p $(CHECK_DIR)/bad
-	$(call gate_sim,bist_tb,$<,$(CHECK_SDF),"+stuck_macro=g_bank_ram[2].u_ram.u_macro" +expect_fail=none) \
+	$(call gate_sim,bist_tb,$<,$(CHECK_SDF),"+stuck_macro=g_bank_ram[2].u_ram.u_macro" +vectors=$(BIST_DIR)/vectors/pass) \
 	  > $(CHECK_DIR)/bad/bist.log 2>&1 || true
 	@$(call expect_failure,$(CHECK_DIR)/bad/bist.log,BIST FAIL)
+	$(TAP_SEQUENCES) --vectors $(CHECK_DIR)/bad/bist_short --wait-tck 100 --target check-bist-bad
+	$(call gate_sim,bist_tb,$<,$(CHECK_SDF),+vectors=$(CHECK_DIR)/bad/bist_short/pass) \
+	  > $(CHECK_DIR)/bad/bist_short.log 2>&1 || true
+	@$(call expect_failure,$(CHECK_DIR)/bad/bist_short.log,BIST FAIL)
 
 # WRAPPER EXTEST
 EXTEST_DIR := $(CHECK_DIR)/extest

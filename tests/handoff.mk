@@ -1,0 +1,58 @@
+# INPUTS
+# The hand-off is written from the layout that sign-off reads: the ECO's,
+# else the finished one. It never starts the flow.
+HANDOFF_LAYOUT = $(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/eco.def),eco,final)
+HANDOFF_DIR := build/handoff/test
+HANDOFF_COMMITTED := handoff/test
+HANDOFF_THREADS := 4
+
+# Files small enough to keep in the repository. The flop order stays in the
+# build folder with the netlist that it describes.
+HANDOFF_FILES := scan_chains.csv scan_summary.csv boundary_register.csv clock_skew.csv \
+  bist.svf bist_apb.csv bist_timing.csv wrapper_intest.svf wrapper_extest.svf wrapper_functional.svf
+
+# apb_clk latencies of the skew sweep, besides the edges of the window.
+SKEW_STEPS_PS := -100 -50 0 50 100
+
+.PHONY: test-handoff test-handoff-bad
+
+test-handoff:
+	@for file in $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).spef; do \
+	  test -f $$file || { echo "test-handoff: $$file not found"; exit 1; }; \
+	done
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR) $(HANDOFF_COMMITTED)
+
+# SCAN AND BOUNDARY REGISTER
+	python3 scripts/scan_chains.py --def $(HANDOFF_LAYOUT).def --settings flow/settings.tcl \
+	  --output $(HANDOFF_DIR)/scan_chains.json
+	python3 scripts/scan_handoff.py --chains $(HANDOFF_DIR)/scan_chains.json --output $(HANDOFF_DIR)
+
+# TAP SEQUENCES
+	python3 scripts/tap_sequences.py --tap-map doc/tap.rst --package rtl/expander_pkg.sv \
+	  --svf $(HANDOFF_DIR) --timing $(HANDOFF_DIR)/bist_timing.csv
+
+# CLOCK SKEW IN THE TEST MODES
+	SDC=constraints/func.sdc THREADS=$(HANDOFF_THREADS) LAYOUT_DB=$(HANDOFF_LAYOUT).odb \
+	  LAYOUT_SPEF=$(HANDOFF_LAYOUT).spef SKEW_STEPS_PS="$(SKEW_STEPS_PS)" OUTPUT=$(HANDOFF_DIR)/clock_skew.csv \
+	  $(PNR) scripts/test_clock_skew.tcl > $(HANDOFF_DIR)/clock_skew.log 2>&1 \
+	  || { tail -20 $(HANDOFF_DIR)/clock_skew.log; exit 1; }
+	grep '^skew_window' $(HANDOFF_DIR)/clock_skew.csv
+
+# COMMITTED COPIES
+	@for file in $(HANDOFF_FILES); do \
+	  if cmp -s $(HANDOFF_DIR)/$$file $(HANDOFF_COMMITTED)/$$file; then echo "unchanged $$file"; \
+	  else cp $(HANDOFF_DIR)/$$file $(HANDOFF_COMMITTED)/$$file; echo "written $(HANDOFF_COMMITTED)/$$file"; fi; \
+	done
+
+# A copy of the TAP notes that gives BIST_STATUS another code must stop the
+# hand-off.
+test-handoff-bad:
+	rm -rf build/handoff/bad
+	mkdir -p build/handoff/bad
+	sed 's/``0101``/``0110``/' doc/tap.rst > build/handoff/bad/tap.rst
+	python3 scripts/tap_sequences.py --tap-map build/handoff/bad/tap.rst --package rtl/expander_pkg.sv \
+	  --svf build/handoff/bad > build/handoff/bad/tap_map.log 2>&1 || true
+	@if grep -q 'TAP MAP FAIL' build/handoff/bad/tap_map.log; then \
+	  echo "$@: failed as expected: $$(grep -m1 'BIST_STATUS' build/handoff/bad/tap_map.log)"; \
+	else echo "$@: the changed map was accepted"; cat build/handoff/bad/tap_map.log; exit 1; fi

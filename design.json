@@ -77,10 +77,10 @@
       "+test=random +seed=2",
       "+test=stall",
       "+test=resets",
-      "+test=errors",
+      "+test=errors +macro_fault=u_store.u_macro",
       "+test=borrow",
       "+test=bist",
-      "+test=tap",
+      "+test=tap +macro_fault=g_bank_ram[3].u_ram.u_macro",
       "+test=large",
       "+test=slots"
     ]

@@ -212,6 +212,14 @@ A record is done when its last group has retired. Its done state is set
 within 4 cycles of the final notice reaching the port, whatever the other
 ports and slots do in those cycles.
 
+The outcome table holds at any notice rate and for every count. A count of
+8,192 groups or more is kept partly in a refcount bank (slot mod 4), from which
+a slot takes 4,096 groups at a time. The slots of a bank meet there, and the
+order in which the bank serves them is free. Whatever the order, a slot's
+request is served before notices at the full rate of all four ports can use
+up what the slot still holds (Expander plan, Borrow bound), so no notice finds
+a record short of the groups it has left.
+
 Release
 -------
 

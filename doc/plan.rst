@@ -185,17 +185,29 @@ Borrow bound
 
 A low part falls below 4,096 by at most 32 in one cycle, so it holds at least
 4,064 when its slot asks for a borrow. Four ports of eight groups take at most
-32 groups a cycle from one slot, so the low part lasts at least 127 cycles.
+32 groups a cycle from one slot, so the notices of the 127 cycles from the
+request on cannot use it up. A borrow is added in the cycle it lands, before
+that cycle's delta is taken off, so it is in time if it lands within 127
+cycles of the request.
 
-A bank serves one operation a cycle. A request waits for at most the 63 other
-slots of the bank in round-robin order, plus the intake's high-part writes,
-which have priority. The store port allows at most one record every 3 cycles,
-and consecutive records go to different banks, so a bank sees at most one
-intake write every 12 cycles. The wait W then satisfies W ≤ 64 + W/12 + 1,
-which gives W ≤ 71 cycles. With the request register and the three-stage bank
-pipeline the borrow arrives within 76 cycles, well inside 127. After the
-borrow the low part is at least 4,064 − 76·32 + 4,096 > 4,096, so a slot never
-asks again before its previous borrow has landed.
+A bank grants a borrow in every cycle that has a request and no intake write.
+The intake writes at most one row a cycle and fills slots in ring order, so
+its writes to one bank are at least 4 cycles apart. Round-robin serves each of
+the 63 other slots of the bank at most once ahead of a waiting request. A
+request therefore waits W cycles with W ≤ 63 + ⌈W/4⌉, which gives W ≤ 85. The
+bank pipeline adds 3 cycles, so the borrow lands within 88 cycles of the
+request, well inside 127. After it lands the low part is at least
+4,064 − 88·32 + 4,096 > 4,096, so a slot never asks again before its previous
+borrow has landed.
+
+The bound does not rest on the order in which a bank serves its slots. To hold
+one request back past 127 cycles, a bank would have to serve some other slot
+twice in that time, and a slot asks a second time only after it has lost about
+4,096 more groups, which the four ports cannot deliver alongside the 4,064
+that run the waiting slot dry. No order is therefore seen at the ports, and
+the interface leaves it free. The reference model checks the bound with all 64
+slots of one bank asking within 16 cycles and an intake write every 4 cycles,
+in round-robin and in lowest-index-first order.
 
 Widths
 ------

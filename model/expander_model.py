@@ -369,3 +369,93 @@ def throughput(records, lanes, share=True):
         cycles += 1
         groups += sum(packet.groups for packet in cycle if packet)
     return cycles, groups / (cycles * lanes)
+
+
+# BORROW SERVICE
+# A slot keeps the low part of its count and takes 4,096 more groups from its
+# refcount bank when that part falls below 4,096. The bank does one operation
+# a cycle, and an intake write of a high part goes ahead of every borrow.
+
+LOW_PART = 4096
+BANK_SLOTS = 64
+SLOT_RATE = PORTS * GROUPS_PER_PACKET  # groups a slot can lose in one cycle
+BORROW_LATENCY = 3                     # from the grant to the low part
+INTAKE_SPACING = 4                     # ring order puts a bank's writes 4 records apart
+
+
+def borrow_wait_bound(slots=BANK_SLOTS, spacing=INTAKE_SPACING):
+    """Longest wait from a borrow request to its grant, in cycles.
+
+    Round-robin serves each other slot at most once ahead of a waiting
+    request, and the intake takes at most one cycle in every spacing cycles.
+    """
+    wait = slots - 1
+    while wait + 1 <= slots - 1 + -(-(wait + 1) // spacing):
+        wait += 1
+    return wait
+
+
+def borrow_margin_cycles():
+    """Cycles of full-rate notices that the low part covers after its request."""
+    return (LOW_PART - SLOT_RATE) // SLOT_RATE
+
+
+def round_robin(waiting, last):
+    ahead = [index for index in waiting if index > last]
+    return min(ahead or waiting)
+
+
+def lowest_first(waiting, last):
+    return min(waiting)
+
+
+class BorrowBank:
+    """One bank and its slots, cycle by cycle, with a chosen grant order."""
+
+    def __init__(self, order=round_robin, slots=BANK_SLOTS):
+        self.order = order
+        self.low = [0] * slots
+        self.high = [0] * slots
+        self.requested = {}     # index: cycle of the request
+        self.pending = set()    # granted, not yet landed
+        self.landing = deque()  # (cycle, index)
+        self.last = 0
+        self.cycle = 0
+        self.waits = {}         # index: longest wait from request to grant
+        self.underflows = []
+
+    def load(self, index, count):
+        if count >= 2 * LOW_PART:
+            self.low[index] = LOW_PART + count % LOW_PART
+            self.high[index] = count // LOW_PART - 1
+        else:
+            self.low[index] = count
+            self.high[index] = 0
+
+    def step(self, deltas, intake_write=False):
+        """One cycle: deltas maps slot index to groups retired this cycle."""
+        waiting = [index for index in self.requested if index not in self.pending]
+        if waiting and not intake_write:
+            index = self.order(waiting, self.last)
+            self.last = index
+            wait = self.cycle - self.requested.pop(index)
+            self.waits[index] = max(wait, self.waits.get(index, 0))
+            self.pending.add(index)
+            self.landing.append((self.cycle + BORROW_LATENCY, index))
+
+        landed = set()
+        while self.landing and self.landing[0][0] == self.cycle:
+            landed.add(self.landing.popleft()[1])
+        for index in range(len(self.low)):
+            refill = LOW_PART if index in landed else 0
+            if index in landed:
+                self.high[index] -= 1
+                self.pending.discard(index)
+            low = self.low[index] + refill - deltas.get(index, 0)
+            if low < 0 and self.high[index] > 0:
+                self.underflows.append((self.cycle, index))
+            self.low[index] = max(low, 0)
+            asking = self.low[index] < LOW_PART and self.high[index] > 0
+            if asking and index not in self.pending and index not in self.requested:
+                self.requested[index] = self.cycle + 1
+        self.cycle += 1

@@ -8,7 +8,9 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from expander_model import (  # noqa: E402
     CONTROL, ERR_COUNT, ERR_DESCRIPTOR, ERR_GROUP_LIMIT, ERR_STRAY,
     GROUP_LIMIT_HI, GROUP_LIMIT_LO, RESET_STATUS, SLOT_LIMIT, STATUS, WORD_MASK,
-    Expander, Record, decode_packet, descriptor, lane_cycles, throughput,
+    BORROW_LATENCY, INTAKE_SPACING, LOW_PART, SLOT_RATE, BorrowBank, Expander, Record,
+    borrow_margin_cycles, borrow_wait_bound, decode_packet, descriptor, lane_cycles,
+    lowest_first, round_robin, throughput,
 )
 
 ALL_LANES = (2, 3, 4)
@@ -398,6 +400,56 @@ class CoreReset(unittest.TestCase):
         self.assertEqual(results[-1].slot, 0)
         self.assertEqual(len(list(model.stream())), 4 + 1 + 1)
         self.assertEqual([sum(1 for p in cycle if p) for cycle in model.cycles()], [3, 3])
+
+
+# BORROW SERVICE
+
+def crowded_bank(order, spacing=INTAKE_SPACING, cycles=400):
+    """Every slot of a bank holds 8,192 groups and asks for its borrow within
+    16 cycles, four a cycle in index order, while the intake writes every
+    spacing cycles. Slot 0 is then drained at the full notice rate."""
+    bank = BorrowBank(order)
+    for index in range(64):
+        bank.load(index, 2 * LOW_PART)
+    drained = 0
+    for cycle in range(cycles):
+        if cycle < 16:
+            deltas = {4 * cycle + port: 1 for port in range(4)}
+        elif drained < LOW_PART:
+            deltas = {0: SLOT_RATE}
+            drained += SLOT_RATE
+        else:
+            deltas = {}
+        bank.step(deltas, intake_write=cycle % spacing == 0)
+    return bank
+
+
+class BorrowService(unittest.TestCase):
+
+    def test_bound_inside_low_part(self):
+        self.assertEqual(borrow_wait_bound(), 85)
+        self.assertEqual(borrow_margin_cycles(), 127)
+        self.assertLess(borrow_wait_bound() + BORROW_LATENCY, borrow_margin_cycles())
+
+    def test_crowded_bank_round_robin(self):
+        bank = crowded_bank(round_robin)
+        self.assertEqual(sorted(bank.waits), list(range(64)))
+        self.assertEqual(max(bank.waits.values()), bank.waits[0])
+        self.assertLessEqual(bank.waits[0], borrow_wait_bound())
+        self.assertEqual(bank.underflows, [])
+
+    def test_order_is_not_seen(self):
+        for order in (round_robin, lowest_first):
+            with self.subTest(order=order.__name__):
+                bank = crowded_bank(order)
+                self.assertEqual(len(bank.waits), 64)
+                self.assertLessEqual(max(bank.waits.values()), borrow_wait_bound())
+                self.assertEqual(bank.underflows, [])
+
+    def test_starved_bank_runs_dry(self):
+        bank = crowded_bank(round_robin, spacing=1)
+        self.assertEqual(bank.waits, {})
+        self.assertEqual(bank.underflows[0][1], 0)
 
 
 if __name__ == "__main__":

@@ -2126,6 +2126,8 @@ module expander_tb;
     drain("errors drain");
     check_counters();
     check_idle_status();
+
+    bist_after_run();
   endtask
 
   // RUN 7: BORROWS IN A CROWDED BANK
@@ -2183,6 +2185,36 @@ module expander_tb;
     check_counters();
     if (releases_total != 0)
       fail("a record was released while slot 0 had groups left");
+
+    // bank 3 borrow queue
+    // Every slot of bank 3 asks for its borrow within 16 cycles, with the
+    // intake's write for slot 255 among the requests. Slot 3 asks first, so
+    // round-robin serves it last, and it loses 4,096 groups at the full notice
+    // rate. Every other slot of the bank then loses 4,096, which its low part
+    // covers only once its borrow has landed.
+    for (int i = 0; i < 3; i++)
+      launch_queue.push_back(make_descriptor(64, 128, 1));
+    wait_launches(256, 200, "records in slots 253 to 255");
+    for (int group = 0; group < 16; group++) begin
+      for (int port = 0; port < 4; port++) begin
+        slots[port] = 3 + 4 * (4 * group + port);
+        counts[port] = 1;
+      end
+      queue_notices(4'hF, slots, counts);
+    end
+    for (int index = 0; index < 64; index++) begin
+      longint serial = slot_record[3 + 4 * index];
+      if (serial < 0) begin
+        fail($sformatf("bank 3 queue: slot %0d holds no record", 3 + 4 * index));
+        continue;
+      end
+      retire_record(serial, 4096);
+    end
+    wait_notices();
+    wait_cycles(20);
+    check_counters();
+    if (releases_total != 0)
+      fail("a record was released while the bank 3 borrows were drained");
 
     // the core reset drops the ring, then ordinary traffic
     pulse_core_reset(10);
@@ -2290,6 +2322,75 @@ module expander_tb;
     random_readies(60);
     wait_cycles(600);
     drain("BIST drain");
+    check_counters();
+    check_idle_status();
+  endtask
+
+  // Fail bit of a macro by its instance path below the block, or -1.
+  function automatic int macro_fail_bit(string path);
+    if (path == "u_store.u_macro")
+      return FAIL_STORE;
+    for (int port = 0; port < 4; port++)
+      for (int half = 0; half < 2; half++)
+        if (path == $sformatf("g_buffer_ram[%0d].g_half[%0d].u_ram.u_macro", port, half))
+          return FAIL_BUFFER + 2 * port + half;
+    for (int bank = 0; bank < 4; bank++)
+      if (path == $sformatf("g_bank_ram[%0d].u_ram.u_macro", bank))
+        return FAIL_BANK + bank;
+    return -1;
+  endfunction
+
+  // BIST AFTER A RUN
+  // The model of the macro that +macro_fault names reads one bit stuck at 1,
+  // and BIST must name exactly that macro. With no macro named, every macro
+  // must pass.
+  task automatic bist_after_run();
+    string       path;
+    int          fail_bit;
+    logic [12:0] expected;
+    logic [31:0] data;
+    logic [31:0] value;
+    longint      start;
+
+    expected = '0;
+    if ($value$plusargs("macro_fault=%s", path)) begin
+      fail_bit = macro_fail_bit(path);
+      if (fail_bit < 0) begin
+        fail($sformatf("+macro_fault=%s names no macro of the block", path));
+        return;
+      end
+      expected[fail_bit] = 1'b1;
+    end
+
+    launch_gate = 1'b0;
+    tap_load(IR_BIST_CONTROL);
+    tap_shift_dr(1, 32'h0, value);
+    tap_shift_dr(1, 32'h1, value);
+    start = cycle;
+    hold_state = 2;
+    hold_from = cycle + 10;
+    data = '0;
+    while (data[1] !== 1'b1 && cycle - start < 6000)
+      apb_read_register(REG_BIST_STATUS, data);
+    if (data !== {3'b000, expected, 13'h0, expected == '0, 2'b10})
+      fail($sformatf("BIST with %s: BIST_STATUS %h, expected %h", (expected == '0) ? "good macros" : path, data,
+                     {3'b000, expected, 13'h0, expected == '0, 2'b10}));
+    tap_load(IR_BIST_STATUS);
+    tap_shift_dr(16, 32'h0, value);
+    if (value[15:0] !== {expected, expected == '0, 2'b10})
+      fail($sformatf("BIST with %s: TAP status %h, expected %h", (expected == '0) ? "good macros" : path,
+                     value[15:0], {expected, expected == '0, 2'b10}));
+
+    // the core reset clears the result and ends the hold
+    pulse_core_reset(10);
+    wait_core_out_of_reset();
+    apb_expect(REG_BIST_STATUS, 32'hFFFF_FFFF, 32'h0, "BIST_STATUS after the core reset");
+    launch_gate = 1'b1;
+    all_ready();
+    retire_mode = RETIRE_IN_ORDER;
+    for (int i = 0; i < 8; i++)
+      launch_queue.push_back(make_descriptor(16, 2, 1));
+    drain("after BIST");
     check_counters();
     check_idle_status();
   endtask
@@ -2436,6 +2537,8 @@ module expander_tb;
     drain("TAP drain");
     check_counters();
     check_idle_status();
+
+    bist_after_run();
   endtask
 
   // Launches and APB accesses through the input cells in internal test, with

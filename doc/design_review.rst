@@ -37,8 +37,8 @@ First review
        drains.
      - The done decision is made in flops from each slot's low 13 bits and a
        high-is-zero flag. The banks hold count bits [47:12] and serve borrows
-       in round-robin order. The plan derives the borrow bound (76 cycles of
-       service against 127 of margin).
+       in round-robin order. The plan derives the borrow bound (88 cycles of
+       service against 127 of margin, whatever the order).
      - ``stall`` (four same-bank final notices, release within the bound),
        ``borrow`` (a crowded bank).
    * - R3
@@ -203,3 +203,100 @@ Second review
        pipeline.
      - ``borrow`` (a new 8,192-group record in a bank with 63 waiting
        borrows completes exactly at its last group).
+
+Hand-off review
+---------------
+
+The landed block was read as a hand-off package, without new runs. Each row
+gives the finding, the change made for it and the run that shows it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - sev
+     - finding
+     - fix
+     - covered by
+   * - H1
+     - medium
+     - Five mutants survived the bench. 7 (lane 0 keeps the next queue
+       entry on ``head`` rather than ``head + 1``) and 8 (the small z carry
+       loaded as 1) in the index generator, 93 (bank 3's round-robin pointer
+       moved on the wrong condition), and 18 (the store's compare enable
+       stuck at 0) and 106 (the BIST read strobe held in reset), which show
+       only on a bad memory.
+     - 18 and 106 are caught. The macro models take ``+macro_fault=NAME``
+       (off by default), which makes the top bit of the named instance read
+       as 1; the store and the banks never use that bit, so traffic is
+       unchanged. ``errors`` ends with BIST on a bad store and ``tap`` with
+       BIST on a bad bank 3, and both check the fail bits through the TAP and
+       APB. 7, 8 and 93 change no output under any input, and are argued.
+       7: the lanes take the packet stream in order, so whenever lane 0
+       stays in record head+1 as the head retires, the other lane holds or
+       enters head+1 and keeps its entry; an unbounded proof that the
+       generator's ``retire_next`` is the same with and without the mutant
+       passed at 2 and 4 lanes. 8: the carry is read only for y below the
+       lane count, rows with a zero size never enter the queue, and for
+       y = 1 setup gives the carry as 1 for every x and z (a SAT proof, which
+       fails for y = 2 as it should). 93: the plan's borrow bound (88 cycles
+       against 127) now holds in any service order, so the order is not seen
+       at the ports and the interface leaves it free.
+     - ``errors`` and ``tap`` with ``+macro_fault`` (mutants 18 and 106),
+       ``borrow`` (all 64 slots of bank 3 ask within 16 cycles while the
+       intake writes the bank), the model's borrow-bank tests, and ``large``
+       and ``random`` for the grid shapes of 7 and 8 (x = 8 to 20 with
+       y = 1, z = 40). Mutants: 28 of 30 and 19 of 20. The proofs for 7 and
+       8 were run once on modified copies of the generator and are not kept
+       in the project.
+   * - H2
+     - medium
+     - Sign-off's faults check had nothing to judge. The project's own checks
+       (scan shift, four-state reset, BIST on the final netlist, external
+       test, Vt mix, floorplan rules) had each been seen to fail once on a
+       bad input, but a later change that blinded one would pass unnoticed.
+     - Every whole sign-off run now plants eight bugs in copies of the
+       project (``[[fault]]`` in the sign-off configuration, patches in
+       ``tests/cases/faults``, build steps in ``tests/faults.mk``): a done
+       bit up to 15 cycles late and records released out of allocation
+       order (bench), a dropped reset (reset check), a flop cut out of chain
+       5 (scan shift), two output ports swapped behind their wrapper cells
+       (external test), SLVT pushed to 30 % (Vt mix), ``launch_valid`` moved
+       off the top edge (floorplan rules) and a stuck bit in one register
+       file model (BIST).
+     - Sign-off's faults check in every whole run (runs/signoff.csv).
+   * - H3
+     - low
+     - The README gave 56.0 % routed utilization, while sign-off's cell area
+       with the macros over the core gives 55.5 %.
+     - Both are right and count different cells. Utilization counts every
+       standard cell, taps included, with the macros, and leaves out fill and
+       decap. Sign-off's cell area leaves out the 133.7 µm² of taps. The
+       floorplan check prints its figure, and runs on the sign-off layout as
+       ``make check-floorplan-routed``. The plan's Floorplan section lists
+       the areas.
+     - ``make check-floorplan-routed``: 56.0 % (9,438.7 µm² of cells,
+       4,213.4 µm² of macros, 24,361.4 µm² of core).
+   * - H4
+     - medium
+     - Hold at FF has +8.2 ps in capture and external test. A change in the
+       layout could take it below what a top-level flat timing run needs.
+     - No change to the layout was made after backend-03. The bench, the
+       checks, the hand-off files and the views changed, none of which moves
+       a cell. A later change that takes FF hold below +5 ps is taken only
+       with a reason in its run record.
+     - Hold at FF in the milestone's whole sign-off run (runs/signoff.csv).
+   * - H5
+     - medium
+     - The test-mode constraints time ``apb_clk`` and ``clk`` as one
+       synchronous 100 MHz clock. That holds only if the tester drives both
+       from one clock, in phase.
+     - The rule is stated in the test protocol and the integration notes,
+       with its window: ``apb_clk`` may arrive at most 45 ps before ``clk``
+       and at most 80 ps after it. The limit is hold on crossings that are
+       synchronized in functional operation but single-cycle paths in
+       capture. The lockup latches alone allow about 4.8 ns either way.
+     - ``make test-handoff`` (``clock_skew.csv``: slack of every crossing
+       at SS and FF in shift, capture and external test, with the
+       ``apb_clk`` latency swept from -100 to +100 ps).

@@ -2,28 +2,128 @@ Integration notes
 =================
 
 The expander is one hardened block, placed eight times on the GPU die, once
-for each shader engine. These notes list what the chip must provide and what
-the block expects of its neighbours.
+for each shader engine. These notes give what the chip must provide for the
+eight instances and what each instance expects of its neighbours. Unless a
+figure names another run, it comes from the layout of run backend-03 (built
+from commit ``6a832cb`` with the RTL of ``b791fd2``) and its whole sign-off
+at commit ``6739660``, or from the read-back of its views in run
+views-01-readback.
 
-Rules the chip must keep
-------------------------
+Hand-off views
+--------------
 
-- The four shader arrays of an engine are reset with the block's core reset
-  (``rst_n``). A retire notice for a group dispatched before a core reset must
-  never arrive after it, because the slot may by then hold a new record. The
-  same holds after a memory BIST run: the block keeps its functional core in
-  reset after the run until ``rst_n`` has been pulsed, and that pulse must
-  reset the arrays as well.
-- VDD and VSS bumps each lie on a 50 um grid over the block, the VSS grid
-  offset by 25 um in x and in y from the VDD grid. The block's M9 straps run
-  under the bumps, and each bump feeds the straps under its 16 um pad. The
-  block's static IR budget assumes exactly this pattern.
-- ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
-  functional operation and in memory BIST. In scan shift, scan capture and
-  wrapper external test, ``clk`` and ``apb_clk`` come from one tester source
-  at 100 MHz with the same phase.
-- ``scan_en`` and ``scan_mode`` are held low in functional operation and in
-  memory BIST.
+``make views`` writes every view from the signed-off layout into
+``build/flow/views``, and ``make handoff-views`` copies the small ones into
+``handoff/views``, where they are committed. Each file names the target that
+wrote it on its first line, and sign-off checks that the committed copies
+equal the built ones. Two runs from an empty folder give identical files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``expander.lef``
+     - Abstract: the outline, every pin with its shape and layer, and the
+       VDD and VSS straps on M9 as supply pins. M1 to M9 are obstructed over
+       the whole block, except for a gap of one track pitch around each
+       signal pin on M4 and M5, where the top reaches the pin from outside.
+   * - ``expander_slow.lib``, ``expander_typical.lib``,
+       ``expander_fast.lib``
+     - Timing models at SS (0.63 V, 100 C), TT and FF in the functional
+       mode, each written in a session of its own: setup and hold of every
+       input, clock to output of every output (late and early groups), clock
+       tree delays, pin loads and limits. They carry no on-chip derate,
+       which the writer leaves out. Table points that linear interpolation
+       reproduces are dropped, so that no value moves by more than 0.5 ps.
+   * - ``expander_func.sdc``, ``expander_shift.sdc``,
+       ``expander_capture.sdc``, ``expander_mbist.sdc``,
+       ``expander_extest.sdc``
+     - Constraints of each mode on the block's ports: clocks, port budgets,
+       loads, drivers, crossing bounds, derates and the mode's case
+       analysis. The only internal pins named are the two wrapper mode bits
+       of the TAP.
+   * - ``expander.v``, ``expander.spef`` (build folder only)
+     - Routed netlist without taps and fillers, and its parasitics, for
+       timing the block in place.
+
+The block's port budgets count from the mean clock arrival at its port
+registers. A top that reads the models has no such register, so each SDC
+adds the arrival at the reference register to every port delay: the late
+arrival at SS for ``-max`` and the early one at FF for ``-min``. The SDC
+figures therefore count from the clock at the block's own clock pin, and can
+be applied at the instance pins as they stand.
+
+Floorplan and pins
+------------------
+
+The block is 195.48 x 131.76 um, with its core 2.16 um inside the outline.
+Every instance is placed unmirrored (R0) and on the bump grid given under
+Power and bumps, so that its pins keep their order and its straps lie under
+the bumps. Signal pins lie on the outline, on M4 on the west edge and on M5 on
+the north and south edges. M8 and M9 carry only the supply.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Ports, in order (west to east, or south to north)
+     - Span along the edge (um)
+   * - south
+     - ``dispatch0_valid``, ``dispatch0_ready``, ``dispatch0_data``,
+       ``retire0_valid``, ``retire0_slot``, ``retire0_count``, then the same
+       for arrays 1, 2 and 3
+     - 0.2 to 48.7, 49.1 to 97.6, 97.9 to 146.4, 146.8 to 195.3
+   * - north
+     - ``launch_valid``, ``launch_ready``, ``launch_data``, then
+       ``release_valid``, ``release_ready``, ``release_data``
+     - 4.3 to 93.5, then 102.3 to 190.9
+   * - west
+     - ``scan_en``, ``scan_mode``, ``scan_in``, ``scan_out``; ``tap_tck``,
+       ``tap_trst_n``, ``tap_tms``, ``tap_tdi``, ``tap_tdo``; ``clk``,
+       ``rst_n``; ``apb_clk``, ``apb_rst_n``, ``apb_sel``, ``apb_enable``,
+       ``apb_write``, ``apb_addr``, ``apb_wdata``, ``apb_rdata``,
+       ``apb_ready``, ``apb_slverr``
+     - 7.1 to 52.2, 56.1 to 62.4, 67.9 to 71.8, 76.7 to 124.9
+
+Bus bits run from bit 0 upwards in the same direction. The read-back checks
+every pin's edge, order and layer from the abstract.
+
+Power and bumps
+---------------
+
+VDD and VSS bumps each lie on a 50 um grid over the block, the VSS grid
+offset by 25 um in x and in y from the VDD grid. Relative to the block's
+origin, VDD bumps sit at (25, 25) um and every 50 um from there, and VSS
+bumps at (50, 50) um, which puts 12 VDD and 6 VSS bumps on each instance. The
+block's M9 straps run under the bumps, and each bump feeds the straps under
+its 16 um pad. The block's static IR figure assumes exactly this pattern.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - One instance
+     - Eight instances
+   * - power, sustained-expansion run
+     - 54.0 mW
+     - 431.7 mW
+   * - power at 1.25 times
+     - 67.4 mW
+     - 539.6 mW
+   * - supply current at 1.25 times, 0.63 V
+     - 107 mA
+     - 857 mA
+   * - mean current a bump at 1.25 times
+     - 8.9 mA (VDD), 17.8 mA (VSS)
+     -
+
+Of the 54.0 mW, 41.0 mW is the macros' specified power (5 mW for the
+256x128 store and 3 mW for each of the twelve 64x64 register files), not a
+figure of their models. The block's own static drop from the bumps is 1.56 %
+of the supply at the run's power, so 1.94 % at 1.25 times. That leaves
+1.06 % (6.7 mV) of the 3 % limit for the bumps, the package and anything
+between them and the block's M9.
 
 Clocks and resets
 -----------------
@@ -31,15 +131,15 @@ Clocks and resets
 .. list-table::
    :header-rows: 1
 
-   * - port
-     - function
-     - test modes
+   * - Port
+     - Function
+     - Test modes
    * - ``clk``
      - 800 MHz core clock
      - 100 MHz from the tester
    * - ``apb_clk``
      - 100 MHz register clock
-     - 100 MHz, in phase with ``clk``
+     - 100 MHz from the tester
    * - ``tap_tck``
      - up to 50 MHz
      - up to 50 MHz
@@ -53,12 +153,48 @@ Clocks and resets
      - TAP reset, asynchronous, no synchronizer
      - unchanged
 
+``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
+functional operation and in memory BIST. The chip's clock trees must meet the
+instances' clock pins with the insertion below in mind, which the timing
+models already contain.
+
+.. list-table:: Mean clock arrival at the block's registers, from its clock pin
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - FF
+   * - ``clk``
+     - 300.3 ps
+     - 167.3 ps
+   * - ``apb_clk``
+     - 133.0 ps
+     - 72.0 ps
+   * - ``tap_tck``
+     - 99.1 ps
+     - 53.6 ps
+
 The TAP can be reset with ``tap_tck`` stopped. The core wrapper is in
 functional mode while ``tap_trst_n`` is low, so a held TAP reset never cuts
-the block off from its neighbours.
+an instance off from its neighbours.
 
-Neighbours
-----------
+Test clocks
+-----------
+
+In scan shift, scan capture and wrapper external test, ``clk`` and
+``apb_clk`` must come from one 100 MHz tester clock and reach every instance
+in phase: ``apb_clk`` may arrive at most 45 ps before ``clk`` and at most
+80 ps after it. The limit is hold on crossings that are synchronized in
+functional operation but are single-cycle paths in capture (the APB read
+address into the core's read data, 46.8 ps of slack at FF with no skew), and
+on ``scan_in`` into the first ``apb_clk`` flops of chains 9 to 16 (83.8 ps).
+The lockup latches alone tolerate about 4.8 ns either way. The figures come
+from ``make test-handoff`` on the backend-03 layout, timed with the flow's
+extraction at SS and FF and sign-off's uncertainties, and are given crossing
+by crossing in the production test notes.
+
+Neighbours and port timing
+--------------------------
 
 - Launch and release connect to the engine's work-graph scheduler on the
   north side of the block, dispatch and retire to the four shader arrays on
@@ -70,5 +206,128 @@ Neighbours
   TAP 8.0 ns of outside delay), measured against the mean clock arrival at
   the block's port registers.
 - In external test, the output wrapper cells drive the neighbours' inputs and
-  the input cells capture the neighbours' outputs, so the links between
-  instances are tested without either core.
+  the input cells capture the neighbours' outputs, so each instance's links
+  to its scheduler and arrays are tested without its core.
+
+We read the views back at a top of two instances and compared each port
+group's worst slack with the flat sign-off (run views-01-readback). The
+models carry no on-chip derate, so the chip should time them with its own
+derates, as it does every cell. With the derates of the block's SDC (0.95
+early, 1.05 late) kept at the top, no group is more than 9.4 ps optimistic,
+setup at SS or hold at FF. Setup at the output groups then reads 27 to 32 ps
+pessimistic, and hold at the launch inputs 27 ps pessimistic. Without the
+derates, hold at ``launch_ready`` reads 15.0 ps optimistic. We ask the chip
+to keep 10 ps of setup margin at the block's inputs when it times with the
+models.
+
+Rules the chip must keep
+------------------------
+
+- The four shader arrays of an engine are reset with that instance's core
+  reset (``rst_n``). A retire notice for a group dispatched before a core
+  reset must never arrive after it, because the slot may by then hold a new
+  record. The same holds after a memory BIST run: the block keeps its
+  functional core in reset after the run until ``rst_n`` has been pulsed, and
+  that pulse must reset the arrays as well.
+- ``scan_en`` and ``scan_mode`` are held low in functional operation and in
+  memory BIST.
+- ``tap_trst_n`` is asserted at power-up, because the wrapper mode and the
+  BIST start level are known only after it.
+
+TAP of eight instances
+----------------------
+
+We chain the eight TAPs in engine order. ``tap_tck``, ``tap_tms`` and
+``tap_trst_n`` go to every instance, the chip's TDI goes to engine 0's
+``tap_tdi``, each ``tap_tdo`` feeds the next engine's ``tap_tdi``, and
+engine 7's ``tap_tdo`` drives the chip's TDO. Each TDO changes on the falling
+edge of TCK, so every link has half a TCK period; at 50 MHz the read-back
+timed the link with 9.6 ns of setup slack at SS and 10.1 ns of hold slack at
+FF. One chip TAP port then serves all eight, and a single Update-DR starts
+BIST in every instance at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - One instance
+     - Chain of eight
+   * - instruction
+     - 4 bits
+     - 32 bits
+   * - IDCODE
+     - 32 bits
+     - 256 bits
+   * - BIST_CONTROL, BYPASS and the wrapper instructions
+     - 1 bit
+     - 8 bits
+   * - BIST_STATUS
+     - 16 bits
+     - 128 bits
+
+An instance that is not under test is given BYPASS. Instructions and the
+registers are given in the TAP and memory BIST notes, section Instruction
+map.
+
+Every instance captures the same IDCODE, ``0x10001001``: version 1 in bits
+31:28, part number ``0x0001`` in bits 27:12, a manufacturer field of zero in
+bits 11:1 and a 1 in bit 0. Integration fills the manufacturer field (bits
+11:1) with its JEDEC code, as the package constant ``IDCODE``, before the
+block is hardened; only constant inputs of the TAP change. The engines are
+then told apart by their place in the chain, not by their IDCODE.
+
+Scan of eight instances
+-----------------------
+
+Each instance has 24 chains of 413 or 414 flops, from ``scan_in[k]`` to
+``scan_out[k]`` on its west edge, shifted at 100 MHz (Production test,
+Scan chains). ``scan_en`` and ``scan_mode`` may go to all eight, but
+the chip must buffer ``scan_en`` to meet the 4 ns input budget at every
+instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chip scan channels
+     - Chain length
+     - One load at 100 MHz
+   * - 192, one for each chain of each instance
+     - 414 flops
+     - 4.14 us
+   * - 24, chain ``k`` of the eight instances in series
+     - 3,312 flops
+     - 33.1 us
+
+The wrapper lets each instance be tested alone (internal test) while the
+others are in BYPASS, and its links to its neighbours in external test.
+
+Memory BIST time
+----------------
+
+BIST runs March C- on all 13 macros of an instance in parallel, at 800 MHz,
+and the eight instances run in parallel when one Update-DR starts them.
+
+A run takes 2,565 core cycles, 3.21 us at 800 MHz: March C- makes 2,560
+operations on the 256 rows of the descriptor store, one a cycle, and the
+register files finish earlier. The start synchronizer and the last compare
+add five cycles. The TAP sequence waits 200 TCK cycles (4.0 us at 50 MHz)
+before it reads the result. The derivation, the gate-level simulation that
+counted the operations, and the SVF file are in the production test notes
+(section Memory BIST).
+
+SRAM timing views
+-----------------
+
+The kit gives the two SRAMs (``fakeram_256x128`` and ``fakeregfile_64x64``)
+one typical view each. Sign-off uses it at SS and FF alike, with a 10 % early
+and late derate on the macros, and the timing models use the same view at
+every corner. Every port is registered behind its wrapper cell, so no port arc of the
+models passes through a macro. What rests on the typical views, and is
+therefore an estimate, is:
+
+- the block's internal setup and hold slack on paths to and from the macros,
+  and the minimum period that the models give ``clk`` (1,209 ps at SS),
+  since it covers those paths;
+- the hold margin at the macro pins at FF;
+- the macros' share of power and IR drop, which uses the specified 5 mW and
+  3 mW an instance rather than the models.

@@ -72,24 +72,39 @@ signoff-timing: signoff-layout $(MACRO_LIBS)
 
 # HAND-OFF VIEWS
 # Views of the layout that sign-off reads. The kit has one set of extraction
-# rules, so one SPEF serves both corners. Each mode's SDC is written with the
+# rules, so one SPEF serves every corner. Each mode's SDC is written with the
 # port budgets resolved against this tree, and each corner's timing model in
-# a session of its own.
+# a session of its own. The abstract, the models and the SDCs are committed
+# under handoff/views by make handoff-views, and sign-off holds the committed
+# copies equal to the built ones.
 VIEW_LAYOUT := $(FLOW_DIR)/signoff.def
-VIEW_ENV = $(BACKEND_ENV) VIEW_DIR=$(VIEW_DIR) LAYOUT=$(VIEW_LAYOUT)
-VIEW_FILES := $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef \
-  $(CORNERS:%=$(VIEW_DIR)/expander_%.lib) $(MODES:%=$(VIEW_DIR)/expander_%.sdc)
-views: $(VIEW_FILES)
+VIEW_WORK := $(FLOW_DIR)/view_work
+VIEW_CORNERS := slow typical fast
+VIEW_ENV = $(BACKEND_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) LAYOUT=$(VIEW_LAYOUT)
+VIEW_HANDOFF_DIR := handoff/views
+VIEW_HANDOFF_FILES := $(VIEW_HANDOFF_DIR)/expander.lef $(VIEW_CORNERS:%=$(VIEW_HANDOFF_DIR)/expander_%.lib) \
+  $(MODES:%=$(VIEW_HANDOFF_DIR)/expander_%.sdc)
+VIEW_FILES := $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.spef $(VIEW_HANDOFF_FILES:$(VIEW_HANDOFF_DIR)/%=$(VIEW_DIR)/%)
 
-$(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef &: flow/views.tcl $(VIEW_LAYOUT)
-	mkdir -p $(VIEW_DIR)
+.PHONY: handoff-views
+views: $(VIEW_FILES)
+handoff-views: $(VIEW_HANDOFF_FILES)
+
+$(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef &: flow/views.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT)
+	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	$(VIEW_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views.log
 
-$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl $(VIEW_DIR)/expander.spef $(SDC_FILES)
-	$(VIEW_ENV) MODE=$* $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander.spef $(SDC_FILES)
+	mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) MODE=$* $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_sdc_$*.log
 
-$(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(VIEW_DIR)/expander_func.sdc
-	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_$*.log
+$(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander_func.sdc
+	mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_lib_$*.log
+
+$(VIEW_HANDOFF_DIR)/%: $(VIEW_DIR)/%
+	mkdir -p $(@D)
+	cp $< $@
 
 # PICTURE
 # The full-colour image is reduced to a small palette to keep the file small.

@@ -9,3 +9,4 @@ lanes-3,placement (LANES = 3 trial),38.9,0.0,-4.8,0,,9249.6,65124
 backend-01,GDS (whole sign-off),40.6,0.0,8.7,0,0,9360.5,69073
 backend-02,GDS (timing sign-off),56.6,0.0,7.9,0,0,9292.7,68194
 backend-03,GDS (whole sign-off),42.1,0.0,7.5,0,0,9304.9,68215
+views-01-readback,hand-off views read back (two-instance top),90.2,0.0,7.2,,,,

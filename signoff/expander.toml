@@ -308,6 +308,29 @@ scheme = "static"
 from = ["u_tap.wrapper_intest*", "u_tap.wrapper_extest*"]
 reason = "wrapper mode, set by a TAP instruction before a test starts and held while it runs; each mode's SDC fixes it by case analysis"
 
+# HAND-OFF FILES
+# make views and make test-handoff write these from the sign-off layout, and
+# make handoff-views and make handoff-test copy them into the repository.
+[[rebuilt]]
+committed = "handoff/views/expander.lef"
+built = "build/flow/views/expander.lef"
+
+[[rebuilt]]
+committed = "handoff/views/expander_*.lib"
+built = "build/flow/views/expander_*.lib"
+
+[[rebuilt]]
+committed = "handoff/views/expander_*.sdc"
+built = "build/flow/views/expander_*.sdc"
+
+[[rebuilt]]
+committed = "handoff/test/*.csv"
+built = "build/handoff/test/*.csv"
+
+[[rebuilt]]
+committed = "handoff/test/*.svf"
+built = "build/handoff/test/*.svf"
+
 # FAULTS
 # Each is planted in a copy of the project. The bench faults patch the RTL.
 # The others damage the built netlist or layout (tests/faults.mk) and run the
@@ -356,3 +379,10 @@ build = "make fault-pin-edge"
 command = "make check-floorplan-routed"
 says = "launch_valid: not on the top edge"
 needs = ["build/flow/signoff.def"]
+
+[[fault]]
+name = "regfile_stuck"
+patch = "tests/cases/faults/regfile_stuck.patch"
+command = "make check-bist"
+says = "BIST FAIL"
+needs = ["build/flow/final.v", "build/flow/final.def"]

@@ -14,14 +14,14 @@ HANDOFF_FILES := scan_chains.csv scan_summary.csv boundary_register.csv clock_sk
 # apb_clk latencies of the skew sweep, besides the edges of the window.
 SKEW_STEPS_PS := -100 -50 0 50 100
 
-.PHONY: test-handoff test-handoff-bad
+.PHONY: test-handoff handoff-test test-handoff-bad
 
 test-handoff:
 	@for file in $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).spef; do \
 	  test -f $$file || { echo "test-handoff: $$file not found"; exit 1; }; \
 	done
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR) $(HANDOFF_COMMITTED)
+	mkdir -p $(HANDOFF_DIR)
 
 # SCAN AND BOUNDARY REGISTER
 	python3 scripts/scan_chains.py --def $(HANDOFF_LAYOUT).def --settings flow/settings.tcl \
@@ -40,9 +40,12 @@ test-handoff:
 	grep '^skew_window' $(HANDOFF_DIR)/clock_skew.csv
 
 # COMMITTED COPIES
+# make handoff-test copies the small files into the repository. Sign-off
+# holds the committed copies equal to the built ones.
+handoff-test: test-handoff
 	@for file in $(HANDOFF_FILES); do \
 	  if cmp -s $(HANDOFF_DIR)/$$file $(HANDOFF_COMMITTED)/$$file; then echo "unchanged $$file"; \
-	  else cp $(HANDOFF_DIR)/$$file $(HANDOFF_COMMITTED)/$$file; echo "written $(HANDOFF_COMMITTED)/$$file"; fi; \
+	  else mkdir -p $(HANDOFF_COMMITTED); cp $(HANDOFF_DIR)/$$file $(HANDOFF_COMMITTED)/$$file; echo "written $(HANDOFF_COMMITTED)/$$file"; fi; \
 	done
 
 # A copy of the TAP notes that gives BIST_STATUS another code must stop the
@@ -56,3 +59,6 @@ test-handoff-bad:
 	@if grep -q 'TAP MAP FAIL' build/handoff/bad/tap_map.log; then \
 	  echo "$@: failed as expected: $$(grep -m1 'BIST_STATUS' build/handoff/bad/tap_map.log)"; \
 	else echo "$@: the changed map was accepted"; cat build/handoff/bad/tap_map.log; exit 1; fi
+
+# The whole sign-off compares the committed files with these.
+signoff: test-handoff

@@ -23,8 +23,9 @@ SLVT_LIMIT_PCT := 28
   check-reset-unknown check-reset-unknown-bad check-bist check-bist-bad check-extest check-extest-bad
 .NOTPARALLEL: checks checks-bad
 
-checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest checks-bad
-checks-bad: check-vt-mix-bad check-scan-shift-bad check-reset-unknown-bad check-bist-bad check-extest-bad
+checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest check-floorplan-routed checks-bad
+checks-bad: check-vt-mix-bad check-scan-shift-bad check-reset-unknown-bad check-bist-bad check-extest-bad \
+  check-floorplan-bad test-handoff-bad
 
 # A bad-input run passes when its check fails with the check's own verdict,
 # not when the run cannot start. $(call expect_failure,log,verdict)

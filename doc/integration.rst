@@ -271,10 +271,13 @@ map.
 
 Every instance captures the same IDCODE, ``0x10001001``: version 1 in bits
 31:28, part number ``0x0001`` in bits 27:12, a manufacturer field of zero in
-bits 11:1 and a 1 in bit 0. Integration fills the manufacturer field (bits
-11:1) with its JEDEC code, as the package constant ``IDCODE``, before the
-block is hardened; only constant inputs of the TAP change. The engines are
-then told apart by their place in the chain, not by their IDCODE.
+bits 11:1 and a 1 in bit 0. The manufacturer field (bits 11:1) is the one
+that integration fills with the chip's JEDEC code. It is a constant of the RTL
+package (``IDCODE``), so filling it is a new version of the block: the RTL
+changes in that constant alone and the block is built again, with the same
+floorplan and only tie cells of the TAP changed. Release 1.0 carries zero
+there. The engines are told apart by their place in the chain, not by their
+IDCODE.
 
 Scan of eight instances
 -----------------------

@@ -25,7 +25,7 @@ note come from ``make test-handoff`` on the routed layout of run backend-03
    * - ``scan_summary.csv``
      - chain count, lengths, balance, lockup latches, boundary cells
    * - ``scan_order.csv``
-     - every cell of every chain in shift order (build folder only)
+     - every cell of every chain in shift order
    * - ``boundary_register.csv``
      - each port bit's wrapper cell, chain, position and polarity
    * - ``clock_skew.csv``
@@ -41,8 +41,8 @@ note come from ``make test-handoff`` on the routed layout of run backend-03
    * - ``bist_timing.csv``
      - March C- operations, run length and TAP wait
 
-The flop order is about 0.6 MB and changes with every layout, so it stays in
-the build folder beside the netlist that it describes.
+The flop order (about 0.6 MB) follows the layout, so a new layout writes it
+again, and sign-off's ``rebuilt`` check holds the committed copy to it.
 
 Scan chains
 -----------

@@ -6,9 +6,8 @@ HANDOFF_DIR := build/handoff/test
 HANDOFF_COMMITTED := handoff/test
 HANDOFF_THREADS := 4
 
-# Files small enough to keep in the repository. The flop order stays in the
-# build folder with the netlist that it describes.
-HANDOFF_FILES := scan_chains.csv scan_summary.csv boundary_register.csv clock_skew.csv \
+# Files kept in the repository.
+HANDOFF_FILES := scan_chains.csv scan_summary.csv scan_order.csv boundary_register.csv clock_skew.csv \
   bist.svf bist_apb.csv bist_timing.csv wrapper_intest.svf wrapper_extest.svf wrapper_functional.svf
 
 # apb_clk latencies of the skew sweep, besides the edges of the window.

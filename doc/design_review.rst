@@ -265,7 +265,8 @@ gives the finding, the change made for it and the run that shows it.
        (external test), SLVT pushed to 30 % (Vt mix), ``launch_valid`` moved
        off the top edge (floorplan rules) and a stuck bit in one register
        file model (BIST).
-     - Sign-off's faults check in every whole run (runs/signoff.csv).
+     - Sign-off's faults check in every whole run: 8 of 8 in run
+       signoff-1.0 (runs/release-1.0.rst).
    * - H3
      - low
      - The README gave 56.0 % routed utilization, while sign-off's cell area
@@ -286,7 +287,8 @@ gives the finding, the change made for it and the run that shows it.
        checks, the hand-off files and the views changed, none of which moves
        a cell. A later change that takes FF hold below +5 ps is taken only
        with a reason in its run record.
-     - Hold at FF in the milestone's whole sign-off run (runs/signoff.csv).
+     - Hold at FF in run signoff-1.0 on the rebuilt layout: +8.2 ps, as in
+       backend-03 (runs/release-1.0.rst).
    * - H5
      - medium
      - The test-mode constraints time ``apb_clk`` and ``clk`` as one

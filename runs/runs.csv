@@ -10,3 +10,5 @@ backend-01,GDS (whole sign-off),40.6,0.0,8.7,0,0,9360.5,69073
 backend-02,GDS (timing sign-off),56.6,0.0,7.9,0,0,9292.7,68194
 backend-03,GDS (whole sign-off),42.1,0.0,7.5,0,0,9304.9,68215
 views-01-readback,hand-off views read back (two-instance top),90.2,0.0,7.2,,,,
+signoff-1.0,GDS (whole sign-off with the record),63.0,0.0,8.2,0,0,9304.9,68215
+release-1.0,GDS (release sign-off from a clean clone),63.0,0.0,8.2,0,0,9304.9,68215

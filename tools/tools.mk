@@ -17,12 +17,24 @@ SYNTH_NETLIST := $(SYNTH_DIR)/expander.v
 SYNTH_SDC := constraints/func.sdc
 SYNTH_THREADS := 8
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
-	mkdir -p $(SYNTH_DIR)
-	rm -rf $(SYNTH_DIR)/stages
+# $(call synthesize,folder,SDC,RTL files)
+define synthesize
+	mkdir -p $(1)
+	rm -rf $(1)/stages
 	LIBERTY_FILES="$(LIBERTY_FILES)" SYNTH_THREADS=$(SYNTH_THREADS) \
-	  gatesyn --run-record $(SYNTH_DIR)/run.json tools/synth.tcl $(SYNTH_DIR) $(SYNTH_SDC) $(RTL_FILES) \
-	  2>&1 | tee $(SYNTH_DIR)/synth.log
+	  gatesyn --run-record $(1)/run.json tools/synth.tcl $(1) $(2) $(3) \
+	  2>&1 | tee $(1)/synth.log
+endef
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) $(SDC_FILES)
+	$(call synthesize,$(SYNTH_DIR),$(SYNTH_SDC),$(RTL_FILES))
+
+# The patched RTL of version 1.1, with the same script and settings.
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/expander.v
+
+$(ECO_SYNTH_NETLIST): tools/synth.tcl $(ECO_RTL_FILES) $(ECO_SDC_FILES)
+	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SDC),$(ECO_RTL_FILES))
 
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its working

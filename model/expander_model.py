@@ -163,7 +163,8 @@ class Expander:
         if address == CONTROL:
             self.enable = bool(data & 1)
         elif address == SLOT_LIMIT:
-            limit = bits(data, 0, 9)
+            # The whole word is checked, not only the field, so 0x0001_0010 is refused.
+            limit = data & WORD_MASK
             if not 1 <= limit <= SLOTS:
                 return True
             self.slot_limit = limit

@@ -276,6 +276,16 @@ class Configuration(unittest.TestCase):
         self.assertEqual(launch(model, 8).slot, 2)
         self.assertEqual(second.slot, 1)
 
+    def test_slot_limit_upper_bits(self):
+        model = enabled()
+        model.write(SLOT_LIMIT, 8)
+        for value in (0x0001_0010, 0x0100_0004, 0x8000_0001, WORD_MASK):
+            with self.subTest(value=hex(value)):
+                self.assertTrue(model.write(SLOT_LIMIT, value))
+                self.assertEqual(model.read(SLOT_LIMIT), (8, False))
+        self.assertFalse(model.write(SLOT_LIMIT, 256))
+        self.assertEqual(model.read(SLOT_LIMIT), (256, False))
+
     def test_enable_and_access_errors(self):
         model = enabled()
         self.assertIsNotNone(launch(model, 8))

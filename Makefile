@@ -11,7 +11,18 @@ RTL_FILES := rtl/expander_pkg.sv $(filter-out rtl/expander_pkg.sv,$(sort $(wildc
 endif
 MODES := func shift capture mbist extest
 SDC_FILES := $(wildcard constraints/*.sdc)
-SIGNOFF_CONFIG := signoff/expander.toml
+
+# VERSION 1.1
+# Version 1.1 is the routed database of 1.0 with ECO 1. Its RTL, bench and
+# constraints are patched copies under build/eco1, and sign-off, the views,
+# the test hand-off and the project's checks read its layout.
+ECO_DIR := build/eco1
+ECO_RTL_FILES := $(RTL_FILES:%=$(ECO_DIR)/%)
+ECO_BENCH := $(ECO_DIR)/tb/expander_tb.sv
+ECO_SDC_FILES := $(SDC_FILES:%=$(ECO_DIR)/%) $(ECO_DIR)/constraints/resets_outputs.sdc
+ECO_SDC := $(ECO_DIR)/constraints/func.sdc
+ECO_PATCH := $(ECO_DIR)/patch/patch.tcl
+SIGNOFF_CONFIG := signoff/expander_eco1.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -19,6 +30,8 @@ include tools/tools.mk
 -include tests/checks.mk
 -include tests/handoff.mk
 -include tests/faults.mk
+-include tests/svf.mk
+-include eco/eco1.mk
 
 # SYNTHESIS AND EQUIVALENCE
 .PHONY: synth eq eq-placed eq-final

@@ -1,0 +1,34 @@
+# SOURCES OF 1.1
+# The frozen sources build 1.0. The RTL, bench and constraint changes of the
+# ECO are patches, applied here to copies.
+ECO_PATCHES := eco/eco1_rtl.patch eco/eco1_constraints.patch $(wildcard eco/eco1_bench.patch)
+
+$(ECO_RTL_FILES) $(ECO_BENCH) $(ECO_SDC_FILES) &: $(RTL_FILES) tb/expander_tb.sv $(SDC_FILES) $(ECO_PATCHES)
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb $(ECO_DIR)/constraints
+	mkdir -p $(ECO_DIR)
+	cp -r rtl tb constraints $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_DIR) < $$patch; done
+
+.PHONY: eco-sources
+eco-sources: $(ECO_RTL_FILES) $(ECO_BENCH) $(ECO_SDC_FILES)
+
+# FUNCTIONAL PATCH
+# The endpoints whose function differs between the patched RTL's netlist and
+# the routed netlist of 1.0, and the new netlist's cones for them, as edits of
+# the routed database. The scan outputs are left out, since the chains exist
+# only in the layout.
+$(ECO_PATCH): scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) | $(FLOW_DIR)/final.odb
+	mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(FLOW_DIR)/final.v \
+	  --liberty $(LIBERTY_FILES) --skip-ports 'scan_out\[\d+\]' \
+	  --tcl $@ --report $(@D)/report.json --netlist $(@D)/patched.v 2>&1 | tee $(@D)/patch.log
+
+.PHONY: eco-patch
+eco-patch: $(ECO_PATCH)
+
+# The routed netlist of 1.0 with the patch applied is proved equal to the
+# netlist of the patched RTL before the database is edited.
+$(ECO_DIR)/patch/proved: $(ECO_PATCH) $(ECO_SYNTH_NETLIST)
+	rm -f $@
+	$(MAKE) --no-print-directory eq-netlists-run EQ_NETLIST=$(ECO_DIR)/patch/patched.v EQ_GOLDEN=$(ECO_SYNTH_NETLIST)
+	touch $@

@@ -302,3 +302,75 @@ gives the finding, the change made for it and the run that shows it.
      - ``make test-handoff`` (``clock_skew.csv``: slack of every crossing
        at SS and FF in shift, capture and external test, with the
        ``apb_clk`` latency swept from -100 to +100 ps).
+
+Post-release review (version 1.1)
+---------------------------------
+
+These faults of release 1.0 were found after its release. E1 and E2 are
+fixed in version 1.1 by ECO 1 on the frozen layout, and E3 in the reference
+model alone, which is not in the layout. The bench runs are those of the 1.1
+bench (run eco1-bench), and each planted fault takes its fix back out of a
+copy of the 1.1 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - E1
+     - medium
+     - ``release_ready`` is held low. Record R in slot 5 gets its final
+       notice and done[5] is set. The store read of R is granted and slot 5
+       is cleared in the next cycle, while ``release_valid`` stays high until
+       ``release_ready`` rises much later. A notice for slot 5 in that time
+       counts in ``ERR_STRAY``, where the interface (Release, Retire) keeps R
+       in flight until its transfer, so ``ERR_EXCESS`` should rise by 1 and
+       ``ERR_STRAY`` stay. Up to three records, the release output stage,
+       are exposed at once for as long as the sink stalls.
+     - The slot's in-flight and done bits are cleared at the transfer
+       (``release_valid`` and ``release_ready`` high at a ``clk`` edge), at
+       the slot of ``head_ptr``. The plan (Release sequencer) shows in cycles
+       that the done look-ahead never reads a slot in the output stage, that
+       a slot is never initialised again before its clear, and how a notice
+       around the transfer edge is counted.
+     - ``release_held`` (five done records behind a low ``release_ready``,
+       ``ERR_EXCESS`` up by 1 and then 4, ``ERR_STRAY`` unchanged), planted
+       fault ``eco1_clear_at_read``.
+   * - E2
+     - medium
+     - ``launch_ready``, ``release_valid`` and ``dispatchK_valid`` come from
+       synchronously reset flops, so they stay high in the cycle in which
+       ``rst_n`` falls. A transfer offered then is taken at the edge that
+       resets the logic behind the port, and the record is lost without
+       trace. The first cycle of a BIST run does the same, since the hold and
+       the run flag are set together. This breaks the rule that no port
+       accepts a transfer while the logic behind it is in reset, and the 1.0
+       interface sentence on outputs reaching their reset values at the
+       second edge described the defect.
+     - The three outputs are ANDed with ``func_rst_n`` ahead of the wrapper
+       cells, so external test is unchanged. The path from ``rst_n`` to them
+       is bounded to 0.8 core periods (1.0 ns) with the output budget
+       counted in it, in ``func`` and ``mbist``. The source of ``rst_n``
+       must assert it within 250 ps after a rising ``clk`` edge at the
+       block's pins.
+     - ``reset_edge`` (``rst_n`` falling 0.2 ns after an edge with every port
+       offering a transfer, and the first edge of a BIST hold started
+       through the TAP), ``resets``, which now fails on any transfer at the
+       first edge after ``rst_n`` falls, planted fault
+       ``eco1_outputs_open``, and sign-off timing of the bound in ``func``
+       and ``mbist``.
+   * - E3
+     - low
+     - The reference model checked a ``SLOT_LIMIT`` write on bits [8:0]
+       only, so it took 0x0001_0010 as 16, while the interface and the RTL
+       refuse it with ``apb_slverr``.
+     - The model checks the whole 32-bit value against 1 to 256.
+     - ``test_slot_limit_upper_bits``.
+
+ECO 1 also sets the IDCODE version field to 2, so 1.1 captures
+``0x20001001``. The ``idcode`` run and the planted fault ``eco1_idcode``
+cover it.

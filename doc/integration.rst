@@ -153,6 +153,15 @@ Clocks and resets
      - TAP reset, asynchronous, no synchronizer
      - unchanged
 
+The chip's reset controller must assert each instance's ``rst_n`` within
+250 ps after a rising ``clk`` edge at the block's pins, for example from a
+register on ``clk``, and can release it at any time. The block then holds
+``launch_ready``, ``release_valid`` and ``dispatchK_valid`` low at the next
+edge, so no transfer meets the reset. An ``rst_n`` that falls later in the
+cycle still resets the block, but a transfer offered at the next edge can be
+lost. The block's constraints time ``rst_n`` to those outputs on this
+assumption.
+
 ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
 functional operation and in memory BIST. The chip's clock trees must meet the
 instances' clock pins with the insertion below in mind, which the timing
@@ -269,15 +278,16 @@ An instance that is not under test is given BYPASS. Instructions and the
 registers are given in the TAP and memory BIST notes, section Instruction
 map.
 
-Every instance captures the same IDCODE, ``0x10001001``: version 1 in bits
-31:28, part number ``0x0001`` in bits 27:12, a manufacturer field of zero in
-bits 11:1 and a 1 in bit 0. The manufacturer field (bits 11:1) is the one
-that integration fills with the chip's JEDEC code. It is a constant of the RTL
-package (``IDCODE``), so filling it is a new version of the block: the RTL
-changes in that constant alone and the block is built again, with the same
-floorplan and only tie cells of the TAP changed. Release 1.0 carries zero
-there. The engines are told apart by their place in the chain, not by their
-IDCODE.
+Every instance of version 1.1 captures the same IDCODE, ``0x20001001``:
+version 2 in bits 31:28, part number ``0x0001`` in bits 27:12, a manufacturer
+field of zero in bits 11:1 and a 1 in bit 0. The manufacturer field (bits
+11:1) is the one that integration fills with the chip's JEDEC code. It is a
+constant of the RTL package (``IDCODE``), so filling it is a new version of
+the block: the RTL changes in that constant alone and the block is built
+again, with the same floorplan and only tie cells of the TAP changed.
+Version 1.1 carries zero there, as did release 1.0, which captured
+``0x10001001``. The engines are told apart by their place in the chain, not
+by their IDCODE.
 
 Scan of eight instances
 -----------------------

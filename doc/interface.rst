@@ -131,7 +131,8 @@ multiple of 8. A grid with a zero dimension has no groups.
 Each accepted record takes the next slot of a 256-slot ring. After a core
 reset the first record takes slot 0, then slot 1, and so on, wrapping from
 255 to 0. The slot is in flight from the cycle its descriptor is written,
-a few cycles after acceptance, until its release.
+a few cycles after acceptance, until the record's transfer on the release
+port.
 
 ``launch_ready`` is high only while all of these hold:
 
@@ -193,6 +194,10 @@ Each port takes one notice a cycle and never refuses one.
    * - count 1 to 8, slot in flight with fewer groups left, or already done
      - the record has no groups left and is done; one retire-excess error
 
+A done record stays in flight until its transfer on the release port, also
+while it waits for ``release_ready``. A notice for it in that time counts as
+excess, not as stray.
+
 Each notice is checked alone first: every notice with a bad count counts one
 retire-count error, and every notice for a slot not in flight counts one
 stray-retire error. The remaining notices with the same slot that reach the
@@ -204,9 +209,9 @@ same notices in different cycles act one after another, so the record
 completes with the first and the later ones count as excess, or as stray
 once the record is released.
 
-A notice that arrives within 4 cycles before or after its record's release
-counts either as excess or as stray. Every other notice falls clearly in one
-row of the table.
+A notice that arrives within 4 cycles before or after its record's transfer
+on the release port counts either as excess or as stray. Every other notice
+falls clearly in one row of the table.
 
 A record is done when its last group has retired. Its done state is set
 within 4 cycles of the final notice reaching the port, whatever the other
@@ -233,9 +238,10 @@ the record before it, plus one cycle for each generator read or intake write
 in that time. There are at most two such accesses for each record accepted,
 and none while no launch arrives. ``release_ready`` is taken to be high in
 that time. A record counts as in flight until its transfer on the release
-port, and its slot is free for a new record from then on. A launch and a
-release at the same edge leave the count unchanged, so ``launch_ready`` can
-be high at that edge with as many records in flight as ``SLOT_LIMIT``.
+port, however long ``release_ready`` is held low, and its slot is free for a
+new record from then on. A launch and a release at the same edge leave the
+count unchanged, so ``launch_ready`` can be high at that edge with as many
+records in flight as ``SLOT_LIMIT``.
 
 Descriptor store
 ----------------
@@ -399,10 +405,25 @@ synchronizer in its own clock. The logic behind it is still in reset at the
 first two edges of that clock after the reset input rises, and normally
 leaves reset at the third. A rise too close to the first edge can delay this
 by one edge. No port accepts a transfer while the logic behind it is in
-reset. Outputs reach their reset values from the second ``clk`` edge after
-``rst_n`` falls. A retire notice at the first two ``clk`` edges after
-``rst_n`` rises is discarded, and one at the third is either discarded or
-counted as stray.
+reset. A retire notice at the first two ``clk`` edges after ``rst_n`` rises
+is discarded, and one at the third is either discarded or counted as stray.
+
+``launch_ready``, ``release_valid`` and every ``dispatchK_valid`` fall with
+``rst_n``, without waiting for a ``clk`` edge. The source of ``rst_n`` must
+assert it within 250 ps (0.2 core periods) after a rising ``clk`` edge at the
+block's pins (for example from a register on ``clk`` in the chip's reset
+controller). The three outputs are then low at the next edge with the full
+output budget of their port, and that edge is the first at which the logic
+behind the ports is in reset, so no transfer is taken at it. If ``rst_n``
+falls at another point of the cycle, the block still resets, but a transfer
+offered at the next edge can be taken and is then lost. The release of
+``rst_n`` is not tied to the clock. ``dispatchK_data`` and ``release_data``
+are not reset and mean nothing while their valid is low.
+
+A BIST run sets its hold on the functional core at a ``clk`` edge. The three
+outputs are low from the cycle after that edge, and the functional core
+enters reset at the next edge, the first of the hold, so no transfer is taken
+at it.
 
 An APB read of a core register during a core reset, or after it until the
 core has its configuration again, ends after one wait state with

@@ -9,9 +9,10 @@ then frees the records in allocation order. The block is built in ASAP7 at
 macros, with full scan, a 1500-style core wrapper, March C- memory BIST and an
 IEEE 1149.1 TAP. The GPU carries eight copies, so area counts.
 
-This note is the specification of the implementation. What is seen at the
-ports and registers is given in the interface note, and the TAP and BIST in
-the TAP and memory BIST notes.
+This note is the specification of the implementation at version 1.1, which
+is release 1.0 with the functional ECO 1 on the frozen layout. What is seen
+at the ports and registers is given in the interface note, and the TAP and
+BIST in the TAP and memory BIST notes.
 
 Data flow
 ---------
@@ -52,7 +53,7 @@ a register at each end.
      - low counts and done bits in flops, high counts in four banks
    * - release sequencer
      - ``release_sequencer``
-     - in-order release, two-entry output stage
+     - in-order release, three-entry output stage
    * - registers
      - ``apb_registers``, ``core_registers``
      - APB registers, configuration transfer, status and error counters
@@ -149,11 +150,48 @@ says the rest is zero. The bank (slot mod 4) holds count bits [47:12].
 Release sequencer
 ~~~~~~~~~~~~~~~~~
 
-A head pointer follows the ring. The done bits of the head and the next slot
+Two pointers follow the ring. ``read_head`` is the next record to read from
+the store and ``head_ptr`` the next record to transfer on the release port.
+Records in flight are counted up to ``head_ptr``, so a record in the output
+stage still counts against the slot limit. The done bits of ``read_head`` and
+``read_head`` + 1 (``read_head`` + 1 and + 2 in a cycle with a granted read)
 are registered one cycle ahead, so the 256-to-1 multiplexer is not in the
-release loop. A record is released once it is done and the generator has read
-its row. The release reads the record pointer and node from the store into a
-two-entry output stage, and frees the slot in the cycle the read is granted.
+release loop. A record is read once it is done and the generator has read
+its row. The read takes the record pointer and node into the three-entry
+output stage (see Latencies).
+
+The slot is cleared in the slot table, its in-flight and done bits, at the
+record's transfer: the edge with ``release_valid`` and ``release_ready`` high,
+at the slot of ``head_ptr``. Version 1.0 cleared it in the cycle the store
+read was granted, so a record that waited in the output stage behind a low
+``release_ready`` had already left the table, and a notice for it counted as
+stray instead of excess (row E1 of the design review's post-release
+review).
+
+The later clear needs three arguments, in ``clk`` cycles. The records from
+``head_ptr`` to ``read_head`` − 1 have been read and not yet transferred, and
+the output stage's room rule keeps them at three at most.
+
+- Look-ahead. The look-ahead reads the done bits of ``read_head`` to
+  ``read_head`` + 2 only. A slot that is still done after its read lies at
+  ``head_ptr`` to ``read_head`` − 1. For a look-ahead slot to be one of those,
+  the two pointers would have to be 254 or more records apart, and they are
+  never more than 3 apart. The look-ahead therefore never sees the late
+  cleared done bit of a record in the output stage.
+- Reuse. A slot is initialised again only when the intake allocates it, and
+  the intake does so only while fewer records than ``SLOT_LIMIT`` (at most
+  256) are in flight, counted from ``head_ptr``, which moves at transfers.
+  The slot's previous record is then 256 records older than the new one, so
+  it has been transferred and cleared at an earlier edge. After a clear at
+  transfer edge t, the earliest new initialisation comes once ``head_ptr`` has
+  moved at t, at least one edge later. Initialisation has priority in the
+  slot table, so even a clear and an initialisation at one edge would leave
+  the new record, but the argument shows that they never meet.
+- Notices at the transfer. A notice that is in the retire port register
+  before the transfer edge is checked while the slot is still in flight, so
+  it is not stray. A cycle later the refcount stage finds the record done,
+  or no longer in flight, and both count as excess. A notice registered at
+  the transfer edge or later finds the slot free and counts as stray.
 
 Registers and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -267,8 +305,48 @@ The core and APB resets are asserted asynchronously and released through a
 two-flop reset synchronizer. Behind it every register is reset synchronously,
 and only control state is reset. In the scan modes ``scan_mode`` bypasses the
 synchronizers, so the resets come from the ports. The functional core's reset
-is the core reset or the BIST hold. The TAP's controller, instruction register
-and wrapper mode are reset asynchronously by ``tap_trst_n``.
+(``func_rst_n``) is the core reset or the BIST hold. The TAP's controller,
+instruction register and wrapper mode are reset asynchronously by
+``tap_trst_n``.
+
+The handshake outputs (``launch_ready``, ``release_valid`` and
+``dispatchK_valid``) pass an AND gate with ``func_rst_n`` ahead of their
+wrapper cells, so they are low whenever the functional core is in reset. The
+synchronizer clears its output as soon as ``rst_n`` falls, and the outputs
+fall in that cycle, one edge before the core's registers take their reset. A BIST hold comes from a flop,
+so with BIST the outputs are low in the cycle after the edge that sets the
+hold. The wrapper cells are unchanged, and so is external test. In 1.0 the
+handshake outputs came from synchronously reset flops and stayed high for
+that one cycle, so a transfer offered then was taken at the edge that reset
+the logic behind the port, and the record was lost (row E2 of the design
+review's post-release review).
+
+The path from ``rst_n`` through the synchronizer's clear, the gate and the
+wrapper cell to each handshake output is bounded to 0.8 core periods
+(1.0 ns) in ``func`` and ``mbist``, and the port's output budget counts in
+that bound. The source of ``rst_n`` asserts it within 0.2 core periods
+(250 ps) after a rising ``clk`` edge at the block's pins, so the sink sees
+the output low at the next edge with its full budget. That edge is the first
+at which the logic behind the ports can be in reset. Within the block the
+bound leaves:
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - output budget
+     - ``rst_n`` to the pin
+   * - ``launch_ready``
+     - 625 ps
+     - 375 ps
+   * - ``release_valid``
+     - 560 ps
+     - 440 ps
+   * - ``dispatchK_valid``
+     - 500 ps
+     - 500 ps
+
+The data outputs are not gated and behave as in 1.0.
 
 Floorplan
 ---------
@@ -435,3 +513,8 @@ backend-03) called for no RTL change. From here on an RTL change needs a
 reason from a sign-off report, a review finding or a failing test, and the
 commit that makes it gives that reason. Coverage runs in CI from the freeze
 on.
+
+Version 1.1 leaves ``rtl/`` as frozen. Its RTL change, the release clear and
+the gated handshake outputs above, is ECO 1, a patch that make applies to a
+copy, and the frozen routed database of 1.0 is edited to match it. The same
+ECO sets the IDCODE version field to 2.

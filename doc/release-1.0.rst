@@ -97,3 +97,28 @@ Known limitations
 - No ATPG was run, so stuck-at coverage is not known. The wrapper SVF files
   were not simulated.
 - The ECO stage is scripted and has not run.
+
+Errata
+------
+
+Two faults of 1.0 were found after its release. Both are fixed in version
+1.1 by ECO 1 (design review, Post-release review (version 1.1)).
+
+- E1, a retire notice counted as stray. A record leaves the slot table at
+  its store read, not at its transfer on the release port. While
+  ``release_ready`` is low, up to three done records wait in the release
+  output stage, and a notice for one of them counts in ``ERR_STRAY`` instead
+  of ``ERR_EXCESS``. Records, packets and the release order are not
+  affected, only the two counters. A 1.0 user whose release sink can stall
+  should read ``ERR_STRAY`` and ``ERR_EXCESS`` together, since a notice moves
+  from one to the other and their sum is unchanged.
+- E2, a transfer lost at the start of a reset. ``launch_ready``,
+  ``release_valid`` and ``dispatchK_valid`` stay high in the cycle in which
+  ``rst_n`` falls, and in the first cycle of a BIST run. A transfer offered
+  then is taken at the edge that resets the logic behind the port, and the
+  descriptor, packet or released record is lost without trace. The 1.0
+  interface described this as outputs reaching their reset values from the
+  second ``clk`` edge after ``rst_n`` falls. A 1.0 user must not
+  offer a transfer (``launch_valid``, ``release_ready`` or
+  ``dispatchK_ready`` high) in the cycle in which ``rst_n`` falls or at the
+  first edge of a BIST run.

@@ -19,10 +19,11 @@ The controller has the standard 16 states and a 4-bit instruction register. We f
 Instruction map
 ---------------
 
-The table is complete for the frozen RTL. The hand-off's TAP sequences take
-every code and register length from it, and ``make test-handoff`` stops when
-a code or the IDCODE differs from the RTL package. The instruction register
-is 4 bits long, and all registers shift least significant bit first.
+The table is complete for the RTL of version 1.1. The hand-off's TAP
+sequences take every code and register length from it, and ``make
+test-handoff`` stops when a code or the IDCODE differs from the RTL package.
+The instruction register is 4 bits long, and all registers shift least
+significant bit first.
 
 .. list-table::
    :header-rows: 1
@@ -36,7 +37,7 @@ is 4 bits long, and all registers shift least significant bit first.
      - IDCODE
      - device identification
      - 32
-     - Captures ``0x10001001``. Selected in Test-Logic-Reset.
+     - Captures ``0x20001001``. Selected in Test-Logic-Reset.
    * - ``0100``
      - BIST_CONTROL
      - BIST start level
@@ -68,7 +69,7 @@ is 4 bits long, and all registers shift least significant bit first.
      - 1
      - Capture-DR loads 0.
 
-The IDCODE has version 1, part number ``0x0001`` and a manufacturer field of zero, which chip integration replaces with its own code.
+The IDCODE of block version 1.1 has version 2 (release 1.0 had version 1), part number ``0x0001`` and a manufacturer field of zero, which chip integration replaces with its own code.
 
 The wrapper mode stays set until another wrapper instruction is loaded, the controller enters Test-Logic-Reset or ``tap_trst_n`` is asserted. IDCODE, BYPASS and the two BIST instructions leave it unchanged, so BIST can be run and read while the wrapper is in a test mode.
 

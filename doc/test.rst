@@ -285,7 +285,7 @@ functional core stays in reset until the next ``rst_n`` pulse.
      -
    * - read IDCODE
      - ``SDR 32 TDI (00000000)``
-     - ``10001001``
+     - ``20001001``
    * - start: instruction BIST_CONTROL, level 0 to 1
      - ``SIR 4 TDI (4)``, ``SDR 1 TDI (1)``
      - ``1`` (Capture-IR), ``0`` (the level before)

@@ -32,3 +32,19 @@ $(ECO_DIR)/patch/proved: $(ECO_PATCH) $(ECO_SYNTH_NETLIST)
 	rm -f $@
 	$(MAKE) --no-print-directory eq-netlists-run EQ_NETLIST=$(ECO_DIR)/patch/patched.v EQ_GOLDEN=$(ECO_SYNTH_NETLIST)
 	touch $@
+
+# FROZEN TABLE
+# The sign-off configuration of 1.1 names every cell of 1.0 that the ECO
+# removed. The table is written from the ECO stage's list, committed by make
+# frozen-table, and held equal to the built one by sign-off.
+ECO_FROZEN_TABLE := $(ECO_DIR)/expander_eco1_frozen.toml
+ECO_FROZEN_REASON := the functional patch of ECO 1 left these cells of 1.0 without loads, and they were removed
+
+.PHONY: eco-frozen-table frozen-table
+eco-frozen-table: $(ECO_FROZEN_TABLE)
+frozen-table: $(ECO_FROZEN_TABLE)
+	cp $< signoff/expander_eco1_frozen.toml
+
+$(ECO_FROZEN_TABLE): scripts/frozen_table.py $(FLOW_DIR)/eco.odb
+	python3 scripts/frozen_table.py --removed $(FLOW_DIR)/7_eco_removed.txt --start $(FLOW_DIR)/final.def \
+	  --keep ports pins pin_order outline clock_tree placement --reason "$(ECO_FROZEN_REASON)" --output $@

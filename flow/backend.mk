@@ -14,7 +14,7 @@ CTS_INPUTS := flow/cts.tcl $(BACKEND_COMMON) tools/tools.mk $(FLOW_DIR)/place.st
 GRT_INPUTS := flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/cts.stamp
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/grt.stamp
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/route.stamp
-ECO_INPUTS := flow/eco.tcl $(BACKEND_COMMON) $(FLOW_DIR)/finish.stamp
+ECO_INPUTS := eco/eco1.tcl $(BACKEND_COMMON) $(ECO_SDC_FILES) $(ECO_PATCH) $(FLOW_DIR)/finish.stamp
 
 .PHONY: cts grt route finish gds eco views signoff-layout signoff-timing backend-picture
 cts: $(FLOW_DIR)/4_cts.odb
@@ -45,8 +45,10 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/finish.stamp | $(FLOW_DIR)/5_route.odb
 	$(BACKEND_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_finish.log
 
-$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/final.odb
-	$(BACKEND_ENV) $(PNR) flow/eco.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
+# ECO 1 on the routed database of 1.0, with the constraints of 1.1.
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.spef &: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/final.odb \
+  $(ECO_DIR)/patch/proved
+	$(BACKEND_ENV) SDC=$(ECO_SDC) ECO_PATCH=$(ECO_PATCH) $(PNR) eco/eco1.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
 
 # GDS
 # The fakeregfile has no layout in the kit, so its cells stay empty.
@@ -56,9 +58,9 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def scripts/gds_merge.py
 	  2>&1 | tee $(FLOW_DIR)/logs/$*_gds.log
 
 # SIGN-OFF LAYOUT
-# Sign-off reads the ECO's layout once that stage has run, else the finished
-# one. The links keep the date of their source.
-SIGNOFF_SOURCE = $(if $(wildcard $(FLOW_DIR)/eco.def),eco,final)
+# Sign-off reads the ECO's layout, the layout of 1.1. The links keep the date
+# of their source.
+SIGNOFF_SOURCE := eco
 signoff-layout: $(FLOW_DIR)/signoff.def
 
 $(FLOW_DIR)/signoff.def $(FLOW_DIR)/signoff.gds &: $(FLOW_DIR)/$(SIGNOFF_SOURCE).def $(FLOW_DIR)/$(SIGNOFF_SOURCE).gds
@@ -80,7 +82,7 @@ signoff-timing: signoff-layout $(MACRO_LIBS)
 VIEW_LAYOUT := $(FLOW_DIR)/signoff.def
 VIEW_WORK := $(FLOW_DIR)/view_work
 VIEW_CORNERS := slow typical fast
-VIEW_ENV = $(BACKEND_ENV) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) LAYOUT=$(VIEW_LAYOUT)
+VIEW_ENV = $(BACKEND_ENV) SDC=$(ECO_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) LAYOUT=$(VIEW_LAYOUT)
 VIEW_HANDOFF_DIR := handoff/views
 VIEW_HANDOFF_FILES := $(VIEW_HANDOFF_DIR)/expander.lef $(VIEW_CORNERS:%=$(VIEW_HANDOFF_DIR)/expander_%.lib) \
   $(MODES:%=$(VIEW_HANDOFF_DIR)/expander_%.sdc)
@@ -94,7 +96,7 @@ $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef &: flo
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	$(VIEW_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views.log
 
-$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander.spef $(SDC_FILES)
+$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander.spef $(ECO_SDC_FILES)
 	mkdir -p $(VIEW_WORK)
 	$(VIEW_ENV) MODE=$* $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_sdc_$*.log
 

@@ -24,7 +24,7 @@ foreach corner {slow fast} {
 
 # CONSTRAINTS
 set ::clock_tree_built 1
-read_checked_sdc constraints/$mode.sdc
+read_checked_sdc [file dirname $::env(SDC)]/$mode.sdc
 set_propagated_clock [all_clocks]
 write_sdc $work_dir/expander_$mode.sdc
 

@@ -5,6 +5,9 @@
 FLOW_DIR ?= build/flow
 CHECK_DIR := build/checks
 CHECK_LAYOUT := $(if $(wildcard $(FLOW_DIR)/eco.def),eco,$(if $(wildcard $(FLOW_DIR)/final.def),final,3_place))
+# The RTL of 1.1: the patched copies.
+CHECK_RTL_FILES ?= $(ECO_RTL_FILES)
+CHECK_PACKAGE ?= $(ECO_DIR)/rtl/expander_pkg.sv
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_LAYOUT).def
 CHECK_NETLIST ?= $(if $(wildcard $(FLOW_DIR)/$(CHECK_LAYOUT).v),$(FLOW_DIR)/$(CHECK_LAYOUT).v,$(CHECK_DIR)/netlist/$(CHECK_LAYOUT).v)
 CHECK_CHAINS ?= $(CHECK_DIR)/scan_chains.json
@@ -14,7 +17,7 @@ CELL_MODELS = $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*_RVT_*.v)) $(CELL
 MACRO_MODELS := sim/fakeram_256x128.v sim/fakeregfile_64x64.v
 CHECK_FLAVOURS := $(CHECK_DIR)/cells/flavours.v
 CHECK_SDF := $(CHECK_DIR)/cells/registers.sdf
-GATE_FILES = $(CELL_MODELS) $(CHECK_FLAVOURS) $(MACRO_MODELS) $(CHECK_NETLIST) rtl/expander_pkg.sv
+GATE_FILES = $(CELL_MODELS) $(CHECK_FLAVOURS) $(MACRO_MODELS) $(CHECK_NETLIST) $(CHECK_PACKAGE)
 
 # Requirements, Targets: SLVT at most 28 % of cells.
 SLVT_LIMIT_PCT := 28
@@ -23,9 +26,9 @@ SLVT_LIMIT_PCT := 28
   check-reset-unknown check-reset-unknown-bad check-bist check-bist-bad check-extest check-extest-bad
 .NOTPARALLEL: checks checks-bad
 
-checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest check-floorplan-routed checks-bad
+checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest check-svf check-floorplan-routed checks-bad
 checks-bad: check-vt-mix-bad check-scan-shift-bad check-reset-unknown-bad check-bist-bad check-extest-bad \
-  check-floorplan-bad test-handoff-bad
+  check-svf-bad check-floorplan-bad test-handoff-bad
 
 # A bad-input run passes when its check fails with the check's own verdict,
 # not when the run cannot start. $(call expect_failure,log,verdict)
@@ -95,9 +98,9 @@ check-scan-shift-bad: check-views
 # RESET TO KNOWN OUTPUTS
 RESET_DIR := $(CHECK_DIR)/reset_unknown
 
-check-reset-unknown: check-views
+check-reset-unknown: check-views $(CHECK_RTL_FILES)
 	mkdir -p $(RESET_DIR)
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(RTL_FILES) tests/gate/reset_tb.sv > $(RESET_DIR)/rtl.f
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(CHECK_RTL_FILES) tests/gate/reset_tb.sv > $(RESET_DIR)/rtl.f
 	$(call rtl_sim,reset_tb,$(RESET_DIR)/rtl.f) > $(RESET_DIR)/rtl.log 2>&1 || { tail -30 $(RESET_DIR)/rtl.log; exit 1; }
 	grep -q '^RESET UNKNOWN PASS' $(RESET_DIR)/rtl.log
 	@echo "RTL: $$(grep '^RESET UNKNOWN' $(RESET_DIR)/rtl.log)"
@@ -108,12 +111,12 @@ check-reset-unknown: check-views
 	@echo "netlist: $$(grep '^RESET UNKNOWN' $(RESET_DIR)/netlist.log)"
 
 # An RTL copy whose dispatch output stage has lost its reset.
-check-reset-unknown-bad:
+check-reset-unknown-bad: $(CHECK_RTL_FILES)
 	rm -rf $(CHECK_DIR)/bad/reset_rtl
 	mkdir -p $(CHECK_DIR)/bad/reset_rtl/rtl
-	cp $(RTL_FILES) $(CHECK_DIR)/bad/reset_rtl/rtl/
+	cp $(CHECK_RTL_FILES) $(CHECK_DIR)/bad/reset_rtl/rtl/
 	patch -p1 -d $(CHECK_DIR)/bad/reset_rtl < tests/cases/faults/reset_unknown.patch
-	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(CHECK_DIR)/bad/reset_rtl/,$(RTL_FILES)) \
+	printf '%s\n' $(CELL_MODELS) $(MACRO_MODELS) $(addprefix $(CHECK_DIR)/bad/reset_rtl/rtl/,$(notdir $(CHECK_RTL_FILES))) \
 	  tests/gate/reset_tb.sv > $(CHECK_DIR)/bad/reset_rtl.f
 	$(call rtl_sim,reset_tb,$(CHECK_DIR)/bad/reset_rtl.f) > $(CHECK_DIR)/bad/reset_unknown.log 2>&1 || true
 	@$(call expect_failure,$(CHECK_DIR)/bad/reset_unknown.log,RESET UNKNOWN FAIL)
@@ -131,8 +134,8 @@ BIST_MACROS := u_store.u_macro \
   g_buffer_ram[3].g_half[0].u_ram.u_macro g_buffer_ram[3].g_half[1].u_ram.u_macro \
   g_bank_ram[0].u_ram.u_macro g_bank_ram[1].u_ram.u_macro g_bank_ram[2].u_ram.u_macro g_bank_ram[3].u_ram.u_macro
 BIST_FILES = $(CELL_MODELS) $(CHECK_FLAVOURS) $(BIST_DIR)/models/fakeram_256x128.sv \
-  $(BIST_DIR)/models/fakeregfile_64x64.sv $(CHECK_NETLIST) rtl/expander_pkg.sv tests/gate/bist_tb.sv
-TAP_SEQUENCES = python3 scripts/tap_sequences.py --tap-map doc/tap.rst --package rtl/expander_pkg.sv
+  $(BIST_DIR)/models/fakeregfile_64x64.sv $(CHECK_NETLIST) $(CHECK_PACKAGE) tests/gate/bist_tb.sv
+TAP_SEQUENCES = python3 scripts/tap_sequences.py --tap-map doc/tap.rst --package $(CHECK_PACKAGE)
 
 $(BIST_DIR)/files.f: check-views
 	rm -rf $(BIST_DIR)

@@ -23,3 +23,10 @@ fault-slvt:
 fault-pin-edge:
 	python3 tests/gate/mutate.py move-pin --def $(FLOW_DIR)/signoff.def --pin launch_valid \
 	  --output $(FLOW_DIR)/signoff.def
+
+# ECO 1 UNDONE
+# Each fix of ECO 1 is taken back in the patched RTL copy that the bench of
+# 1.1 reads, and its bench case must fail.
+.PHONY: fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode
+fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode: fault-eco1-%: $(ECO_RTL_FILES)
+	patch -p1 -d $(ECO_DIR) < tests/cases/faults/eco1_$(subst -,_,$*).patch

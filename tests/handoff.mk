@@ -1,7 +1,7 @@
 # INPUTS
-# The hand-off is written from the layout that sign-off reads: the ECO's,
-# else the finished one. It never starts the flow.
-HANDOFF_LAYOUT = $(FLOW_DIR)/$(if $(wildcard $(FLOW_DIR)/eco.def),eco,final)
+# The hand-off is written from the layout that sign-off reads, with the RTL
+# package and constraints of 1.1. It never starts the flow.
+HANDOFF_LAYOUT = $(FLOW_DIR)/$(SIGNOFF_SOURCE)
 HANDOFF_DIR := build/handoff/test
 HANDOFF_COMMITTED := handoff/test
 HANDOFF_THREADS := 4
@@ -28,11 +28,11 @@ test-handoff:
 	python3 scripts/scan_handoff.py --chains $(HANDOFF_DIR)/scan_chains.json --output $(HANDOFF_DIR)
 
 # TAP SEQUENCES
-	python3 scripts/tap_sequences.py --tap-map doc/tap.rst --package rtl/expander_pkg.sv \
+	python3 scripts/tap_sequences.py --tap-map doc/tap.rst --package $(CHECK_PACKAGE) \
 	  --svf $(HANDOFF_DIR) --timing $(HANDOFF_DIR)/bist_timing.csv
 
 # CLOCK SKEW IN THE TEST MODES
-	SDC=constraints/func.sdc THREADS=$(HANDOFF_THREADS) LAYOUT_DB=$(HANDOFF_LAYOUT).odb \
+	SDC=$(ECO_SDC) THREADS=$(HANDOFF_THREADS) LAYOUT_DB=$(HANDOFF_LAYOUT).odb \
 	  LAYOUT_SPEF=$(HANDOFF_LAYOUT).spef SKEW_STEPS_PS="$(SKEW_STEPS_PS)" OUTPUT=$(HANDOFF_DIR)/clock_skew.csv \
 	  $(PNR) scripts/test_clock_skew.tcl > $(HANDOFF_DIR)/clock_skew.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/clock_skew.log; exit 1; }
@@ -53,7 +53,7 @@ test-handoff-bad:
 	rm -rf build/handoff/bad
 	mkdir -p build/handoff/bad
 	sed 's/``0101``/``0110``/' doc/tap.rst > build/handoff/bad/tap.rst
-	python3 scripts/tap_sequences.py --tap-map build/handoff/bad/tap.rst --package rtl/expander_pkg.sv \
+	python3 scripts/tap_sequences.py --tap-map build/handoff/bad/tap.rst --package $(CHECK_PACKAGE) \
 	  --svf build/handoff/bad > build/handoff/bad/tap_map.log 2>&1 || true
 	@if grep -q 'TAP MAP FAIL' build/handoff/bad/tap_map.log; then \
 	  echo "$@: failed as expected: $$(grep -m1 'BIST_STATUS' build/handoff/bad/tap_map.log)"; \

@@ -83,7 +83,7 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 # checks run. Both run even when the first fails, and the target fails if
 # either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(MACRO_LIBS)
+signoff: $(MACRO_LIBS) eco-sources
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
@@ -101,7 +101,7 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 ci-model:
 	python3 -m pytest -q model
 
-ci-signoff:
+ci-signoff: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j 4
 
 ci-early: $(PLACED_DEF) $(MACRO_LIBS)

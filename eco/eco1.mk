@@ -48,3 +48,23 @@ frozen-table: $(ECO_FROZEN_TABLE)
 $(ECO_FROZEN_TABLE): scripts/frozen_table.py $(FLOW_DIR)/eco.odb
 	python3 scripts/frozen_table.py --removed $(FLOW_DIR)/7_eco_removed.txt --start $(FLOW_DIR)/final.def \
 	  --keep ports pins pin_order outline clock_tree placement --reason "$(ECO_FROZEN_REASON)" --output $@
+
+signoff: $(ECO_FROZEN_TABLE)
+
+# PICTURE OF THE CHANGE
+# The cells that the ECO added, highlighted over the region that holds them.
+# Highlighting needs the viewer's GUI mode, run off screen.
+ECO_ADDED := $(FLOW_DIR)/eco_added.txt
+def_components = sed -n '/^COMPONENTS/,/^END COMPONENTS/p' $(1) | awk '$$1 == "-" && $$3 !~ /^FILLER/ {print $$2}' | sort
+
+$(ECO_ADDED): $(FLOW_DIR)/eco.def
+	comm -13 <($(call def_components,$(FLOW_DIR)/final.def)) <($(call def_components,$<)) > $@
+
+.PHONY: eco-picture
+eco-picture: doc/images/eco1.png
+
+doc/images/eco1.png: $(FLOW_DIR)/eco.def $(ECO_ADDED) scripts/eco_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO_ADDED) IMAGE=$(FLOW_DIR)/eco1_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	  $(OPENROAD) -gui -exit scripts/eco_image.tcl
+	convert $(FLOW_DIR)/eco1_full.png -colors 32 $@

@@ -11,7 +11,7 @@ TRST ON;
 TRST OFF;
 STATE RESET;
 STATE IDLE;
-SDR 32 TDI (00000000) TDO (10001001) MASK (FFFFFFFF);
+SDR 32 TDI (00000000) TDO (20001001) MASK (FFFFFFFF);
 ! start March C- on all 13 macros: the start level goes from 0 to 1
 SIR 4 TDI (4) TDO (1) MASK (F);
 SDR 1 TDI (1) TDO (0) MASK (1);

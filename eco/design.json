@@ -82,10 +82,7 @@
       "+test=bist",
       "+test=tap +macro_fault=g_bank_ram[3].u_ram.u_macro",
       "+test=large",
-      "+test=slots",
-      "+test=release_held",
-      "+test=reset_edge",
-      "+test=idcode"
+      "+test=slots"
     ]
   },
   "spec": "doc/plan.rst",

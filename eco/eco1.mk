@@ -68,3 +68,18 @@ doc/images/eco1.png: $(FLOW_DIR)/eco.def $(ECO_ADDED) scripts/eco_image.tcl
 	QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO_ADDED) IMAGE=$(FLOW_DIR)/eco1_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  $(OPENROAD) -gui -exit scripts/eco_image.tcl
 	convert $(FLOW_DIR)/eco1_full.png -colors 32 $@
+
+# START DATABASE
+# The ECO starts from the routed database of 1.0, rebuilt by the frozen
+# scripts. Its DEF, and the netlist that the view script writes from it, must
+# equal the SHA-256 sums of the 1.0 release notes.
+ECO_START_DIR := $(ECO_DIR)/start
+
+.PHONY: eco-start-check
+eco-start-check: $(FLOW_DIR)/final.def flow/views.tcl
+	mkdir -p $(ECO_START_DIR)/views $(ECO_START_DIR)/work
+	$(BACKEND_ENV) VIEW_DIR=$(ECO_START_DIR)/views VIEW_WORK=$(ECO_START_DIR)/work LAYOUT=$(FLOW_DIR)/final.def \
+	  $(PNR) flow/views.tcl > $(ECO_START_DIR)/views.log 2>&1 || { tail -20 $(ECO_START_DIR)/views.log; exit 1; }
+	sha256sum -c eco/start.sha256
+
+signoff: eco-start-check

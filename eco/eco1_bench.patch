@@ -9,10 +9,12 @@
    localparam int READY_LOW = 0;
    localparam int READY_HIGH = 1;
    localparam int READY_RANDOM = 2;
-@@ -159,6 +161,27 @@
+@@ -158,6 +160,28 @@
+   int      reset_edges = 0;
    longint  reset_release_cycle = -1000;
    realtime watchdog_ns = 200000.0;
- 
++  realtime watchdog_more_ns = 0.0;
++
 +  // PORTS AT AN EDGE
 +  typedef struct packed {
 +    logic       launch_valid;
@@ -33,11 +35,10 @@
 +  longint       offer_edge = -1;       // edge at which every port is offered a transfer
 +  bit           hold_probe = 1'b0;     // notices kept out of the counts, to find a hold's first edge
 +  longint       probe_cycle [$];
-+
+ 
    // TRAFFIC STATISTICS
    longint launches_total = 0;
-   longint releases_total = 0;
-@@ -610,6 +633,10 @@
+@@ -610,6 +634,10 @@
      for (int port = 0; port < 4; port++) begin
        if (valid[port] !== 1'b1)
          continue;
@@ -48,7 +49,7 @@
        if (hold_state == 2) begin
          expect_discarded++;
          continue;
-@@ -783,6 +810,38 @@
+@@ -783,6 +811,38 @@
      end
    endfunction
  
@@ -87,7 +88,7 @@
    // A record behind the head may take its generator read and intake write in
    // the window, unless a packet of it left before the window opened.
    function automatic void check_release_bound();
-@@ -823,12 +882,19 @@
+@@ -823,12 +883,19 @@
  
      build_view();
      launch_taken = 1'b0;
@@ -107,7 +108,7 @@
          drop_records();
          clear_counters();
          config_reload();
-@@ -1034,6 +1100,14 @@
+@@ -1034,6 +1101,14 @@
      int merge_port = -1;
      int merge_index = 0;
  
@@ -122,7 +123,7 @@
      // launch
      if (launch_taken && launch_queue.size() > 0)
        void'(launch_queue.pop_front());
-@@ -2721,6 +2795,255 @@
+@@ -2721,17 +2796,278 @@
      check_idle_status();
    endtask
  
@@ -378,13 +379,42 @@
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
-@@ -2734,6 +3057,9 @@
-       "tap": test_tap();
+       "launch_rate": test_launch_rate();
+       "random": test_random();
+-      "stall": test_stall();
+-      "resets": test_resets();
++      "stall": begin
++        watchdog_more_ns = 20000.0;
++        test_release_held();
++        test_stall();
++      end
++      "resets": begin
++        watchdog_more_ns = 40000.0;
++        test_reset_edge();
++        test_resets();
++      end
+       "errors": test_errors();
+       "borrow": test_borrow();
+       "bist": test_bist();
+-      "tap": test_tap();
++      "tap": begin
++        watchdog_more_ns = 10000.0;
++        test_tap();
++        test_idcode();
++      end
        "large": test_large();
        "slots": test_slots();
-+      "release_held": test_release_held();
-+      "reset_edge": test_reset_edge();
-+      "idcode": test_idcode();
        default: fail($sformatf("no run named %s", test_name));
-     endcase
+@@ -2739,9 +3075,11 @@
    endtask
+ 
+   // WATCHDOG
+-  // Every run but the large grids was sized at four lanes.
++  // Every run but the large grids was sized at four lanes. A run that goes on
++  // with a second test adds that test's time.
+   initial begin
+     #1.0;
++    watchdog_ns = watchdog_ns + watchdog_more_ns;
+     if (test_name != "large")
+       watchdog_ns = watchdog_ns * 4.0 / LANES;
+     #(watchdog_ns);

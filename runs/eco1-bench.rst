@@ -9,8 +9,12 @@ core enters reset, whether by ``rst_n`` or by a BIST hold, so no transfer
 happens at the edge that follows. The IDCODE is ``0x20001001`` (version 2).
 
 The bench changes are ``eco/eco1_bench.patch``, applied to a copy of the
-frozen bench together with the RTL patch. They add three runs and one
-check that every run makes.
+frozen bench together with the RTL patch. They add three cases and one
+check that every run makes. The cases were first written as runs of their
+own, and the results below name them so. Sign-off allows twelve runs, and
+the frozen bench has twelve, so each case now opens an existing run: the
+``stall`` run starts with ``release_held``, ``resets`` with ``reset_edge``
+and ``tap`` ends with ``idcode``.
 
 Runs
 ----
@@ -139,3 +143,26 @@ Not checked
 - No netlist of version 1.1 was simulated.
 - A failing run still ends with exit status 0. Only the ``BENCH PASS`` line
   tells a pass, as before.
+
+Runs merged for sign-off
+------------------------
+
+Sign-off refused fifteen runs (``bench/runs: 15 runs (at most 12)``). With a
+case appended after the old test, ``stall`` and ``resets`` failed on the
+patched RTL, because ``release_held`` counts releases from the start of the
+run and ``reset_edge`` expects the TAP as reset leaves it. With the new case
+first they pass, and ``tap`` passes with ``idcode`` last. A run that holds
+two tests adds the second one's time to its watchdog.
+
+On the 1.0 RTL with the patched bench each merged run fails on its case:
+
+.. code-block:: text
+
+   stall:  BENCH FAIL cycle 440: notice 40 cycles after release_valid rose: ERR_STRAY 0 to 1 and ERR_EXCESS 0 to 0, expected steps of 0 and 1
+   resets: BENCH FAIL cycle 348: core reset: transfer on launch release dispatch0 dispatch1 dispatch2 dispatch3 at the first edge after rst_n fell
+   tap:    BENCH FAIL cycle 14849: first scan after TRST: IDCODE 10001001 (version 1), expected 20001001 (version 2)
+
+On the 1.0 RTL with ECO 1, ``stall``, ``resets`` and ``tap`` end in
+``BENCH PASS`` in the simulator. Sign-off's bench check runs all twelve in
+Verilator, and its faults check plants each fix undone and needs these runs
+to fail.

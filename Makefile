@@ -88,12 +88,12 @@ signoff: $(MACRO_LIBS) eco-sources
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # CI
-# Every landing: the model's tests, the sign-off command's source checks
-# with mutants and (from the RTL freeze) coverage, the flow through
-# placement with its floorplan rules (and their failing case), equivalence
-# of the placed netlist, and the constraints of every mode on the placed
-# design. Each step runs even when an earlier one fails,
-# and the last line counts them.
+# Every landing: the model's tests, the sign-off command's source checks of
+# 1.1 (the lock, and the patched RTL and bench with mutants and coverage),
+# the frozen flow through placement with its floorplan rules (and their
+# failing case), equivalence of the placed netlist, and the constraints of
+# every mode of 1.1 on the placed design. Each step runs even when an earlier
+# one fails, and the last line counts them.
 CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
@@ -104,7 +104,7 @@ ci-model:
 ci-signoff: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j 4
 
-ci-early: $(PLACED_DEF) $(MACRO_LIBS)
+ci-early: $(PLACED_DEF) $(MACRO_LIBS) eco-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j 4
 
 ci:

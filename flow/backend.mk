@@ -110,7 +110,7 @@ $(VIEW_HANDOFF_DIR)/%: $(VIEW_DIR)/%
 
 # PICTURE
 # The full-colour image is reduced to a small palette to keep the file small.
-doc/images/routed.png: $(FLOW_DIR)/final.def scripts/layout_image.tcl
+doc/images/routed.png: $(FLOW_DIR)/$(SIGNOFF_SOURCE).def scripts/layout_image.tcl
 	mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(FLOW_DIR)/routed_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  $(OPENROAD) -exit scripts/layout_image.tcl

@@ -368,40 +368,43 @@ built = "build/eco1/expander_eco1_frozen.toml"
 [[fault]]
 name = "late_done"
 patch = "tests/cases/faults/late_done.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 name = "release_order"
 patch = "tests/cases/faults/release_order.patch"
+build = "make eco-sources"
 fails = "bench"
 
 [[fault]]
 name = "reset_unknown"
 patch = "tests/cases/faults/reset_unknown.patch"
+build = "make eco-sources"
 command = "make check-reset-unknown"
 says = "RESET UNKNOWN FAIL"
-needs = ["build/flow/final.v", "build/flow/final.def"]
+needs = ["build/flow/eco.v", "build/flow/eco.def"]
 
 [[fault]]
 name = "scan_chain_break"
 build = "make fault-scan-chain"
 command = "make check-scan-shift"
 says = "SCAN SHIFT FAIL"
-needs = ["build/flow/final.v", "build/flow/final.def"]
+needs = ["build/flow/eco.v", "build/flow/eco.def"]
 
 [[fault]]
 name = "wrapper_output_swap"
 build = "make fault-output-ports"
 command = "make check-extest"
 says = "EXTEST FAIL"
-needs = ["build/flow/final.v", "build/flow/final.def"]
+needs = ["build/flow/eco.v", "build/flow/eco.def"]
 
 [[fault]]
 name = "slvt_share"
 build = "make fault-slvt"
 command = "make check-vt-mix"
 says = "VT MIX FAIL"
-needs = ["build/flow/final.v", "build/flow/final.def"]
+needs = ["build/flow/eco.v", "build/flow/eco.def"]
 
 [[fault]]
 name = "pin_off_edge"
@@ -415,4 +418,22 @@ name = "regfile_stuck"
 patch = "tests/cases/faults/regfile_stuck.patch"
 command = "make check-bist"
 says = "BIST FAIL"
-needs = ["build/flow/final.v", "build/flow/final.def"]
+needs = ["build/flow/eco.v", "build/flow/eco.def"]
+
+# ECO 1 UNDONE
+# Each fix of ECO 1 is taken back in the patched RTL copy (tests/faults.mk),
+# and its bench case must fail.
+[[fault]]
+name = "eco1_clear_at_read"
+build = "make fault-eco1-clear-at-read"
+fails = "bench"
+
+[[fault]]
+name = "eco1_outputs_open"
+build = "make fault-eco1-outputs-open"
+fails = "bench"
+
+[[fault]]
+name = "eco1_idcode"
+build = "make fault-eco1-idcode"
+fails = "bench"

@@ -36,7 +36,6 @@ set_max_delay -ignore_clock_latency -from [get_clocks {apb_clk}] -to [get_clocks
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {apb_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {tap_clk}] -to [get_clocks {core_clk}] 1250.0000
-set_max_delay -from [get_ports {rst_n}] -to [list [get_ports {dispatch0_valid}] [get_ports {dispatch1_valid}] [get_ports {dispatch2_valid}] [get_ports {dispatch3_valid}] [get_ports {launch_ready}] [get_ports {release_valid}]] 1000.0000
 set_max_delay -ignore_clock_latency -from [list [get_ports {apb_rst_n}] [get_ports {rst_n}]] 1250.0000
 set_false_path -hold -from [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]] -to [get_clocks {core_clk}]
 set_false_path -hold -from [get_clocks {core_clk}] -to [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]]

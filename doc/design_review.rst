@@ -352,17 +352,21 @@ copy of the 1.1 RTL.
        interface sentence on outputs reaching their reset values at the
        second edge described the defect.
      - The three outputs are ANDed with ``func_rst_n`` ahead of the wrapper
-       cells, so external test is unchanged. The path from ``rst_n`` to them
-       is bounded to 0.8 core periods (1.0 ns) with the output budget
-       counted in it, in ``func`` and ``mbist``. The source of ``rst_n``
-       must assert it within 250 ps after a rising ``clk`` edge at the
-       block's pins.
+       cells, so external test is unchanged. The BIST case is closed: the
+       hold comes from a flop and its path to the ports is timed by
+       sign-off. The path from ``rst_n`` through the synchronizer's clear is
+       bounded to 0.8 core periods (1.0 ns) with the output budget counted
+       in it, for a source that asserts ``rst_n`` within 250 ps after a
+       rising ``clk`` edge. It meets the bound at FF and misses it at SS by
+       280 to 350 ps, so at SS the ``rst_n`` case stays open, and the
+       interface asks the chip to keep the ports idle in the cycle in which
+       it asserts ``rst_n``.
      - ``reset_edge`` (``rst_n`` falling 0.2 ns after an edge with every port
        offering a transfer, and the first edge of a BIST hold started
        through the TAP), ``resets``, which now fails on any transfer at the
        first edge after ``rst_n`` falls, planted fault
-       ``eco1_outputs_open``, and sign-off timing of the bound in ``func``
-       and ``mbist``.
+       ``eco1_outputs_open``, and ``make check-reset-outputs`` for the
+       bound (fails at SS, listed as open).
    * - E3
      - low
      - The reference model checked a ``SLOT_LIMIT`` write on bits [8:0]

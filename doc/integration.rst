@@ -4,15 +4,17 @@ Integration notes
 The expander is one hardened block, placed eight times on the GPU die, once
 for each shader engine. These notes give what the chip must provide for the
 eight instances and what each instance expects of its neighbours. Unless a
-figure names another run, it comes from the layout of run backend-03 (built
-from commit ``6a832cb`` with the RTL of ``b791fd2``) and its whole sign-off
-at commit ``6739660``, or from the read-back of its views in run
-views-01-readback.
+figure names another source, it comes from the layout of version 1.1, which
+is the routed layout of 1.0 (run backend-03) with ECO 1 applied, and from
+the views, test files and checks rebuilt from it. The power and IR figures
+and the read-back of the views at a top (run views-01-readback) were not
+repeated on 1.1, and are marked below as figures of the 1.0 layout
+(backend-03).
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the signed-off layout into
+``make views`` writes every view from the final layout into
 ``build/flow/views``, and ``make handoff-views`` copies the small ones into
 ``handoff/views``, where they are committed. Each file names the target that
 wrote it on its first line, and sign-off checks that the committed copies
@@ -86,8 +88,9 @@ the north and south edges. M8 and M9 carry only the supply.
        ``apb_ready``, ``apb_slverr``
      - 7.1 to 52.2, 56.1 to 62.4, 67.9 to 71.8, 76.7 to 124.9
 
-Bus bits run from bit 0 upwards in the same direction. The read-back checks
-every pin's edge, order and layer from the abstract.
+Bus bits run from bit 0 upwards in the same direction. The read-back of the
+1.0 views checked every pin's edge, order and layer from the abstract. ECO 1
+moved no pin, and the abstract of 1.1 is the same file as that of 1.0.
 
 Power and bumps
 ---------------
@@ -118,12 +121,14 @@ its 16 um pad. The block's static IR figure assumes exactly this pattern.
      - 8.9 mA (VDD), 17.8 mA (VSS)
      -
 
-Of the 54.0 mW, 41.0 mW is the macros' specified power (5 mW for the
-256x128 store and 3 mW for each of the twelve 64x64 register files), not a
-figure of their models. The block's own static drop from the bumps is 1.56 %
-of the supply at the run's power, so 1.94 % at 1.25 times. That leaves
-1.06 % (6.7 mV) of the 3 % limit for the bumps, the package and anything
-between them and the block's M9.
+These power and IR figures are those of the 1.0 layout (backend-03). On the
+layout of 1.1, run eco1-signoff measured 54.19 mW and the same drop of
+1.56 %. Of the 54.0 mW, 41.0 mW is the macros'
+specified power (5 mW for the 256x128 store and 3 mW for each of the twelve
+64x64 register files), not a figure of their models. The block's own static
+drop from the bumps is 1.56 % of the supply at the run's power, so 1.94 % at
+1.25 times. That leaves 1.06 % (6.7 mV) of the 3 % limit for the bumps, the
+package and anything between them and the block's M9.
 
 Clocks and resets
 -----------------
@@ -155,12 +160,13 @@ Clocks and resets
 
 The chip's reset controller must assert each instance's ``rst_n`` within
 250 ps after a rising ``clk`` edge at the block's pins, for example from a
-register on ``clk``, and can release it at any time. The block then holds
-``launch_ready``, ``release_valid`` and ``dispatchK_valid`` low at the next
-edge, so no transfer meets the reset. An ``rst_n`` that falls later in the
-cycle still resets the block, but a transfer offered at the next edge can be
-lost. The block's constraints time ``rst_n`` to those outputs on this
-assumption.
+register on ``clk``, and can release it at any time. The block forces
+``launch_ready``, ``release_valid`` and ``dispatchK_valid`` low as
+``rst_n`` falls. At FF they reach the neighbours in time for the next edge,
+so no transfer meets the reset. At SS they arrive up to 350 ps too late for
+that (interface, Resets), so in 1.1 the chip must also hold
+``launch_valid``, ``release_ready`` and every ``dispatchK_ready`` of an
+instance low in the cycle in which it asserts that instance's ``rst_n``.
 
 ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
 functional operation and in memory BIST. The chip's clock trees must meet the
@@ -174,8 +180,8 @@ models already contain.
      - SS
      - FF
    * - ``clk``
-     - 300.3 ps
-     - 167.3 ps
+     - 302.6 ps
+     - 168.6 ps
    * - ``apb_clk``
      - 133.0 ps
      - 72.0 ps
@@ -195,12 +201,12 @@ In scan shift, scan capture and wrapper external test, ``clk`` and
 in phase: ``apb_clk`` may arrive at most 45 ps before ``clk`` and at most
 80 ps after it. The limit is hold on crossings that are synchronized in
 functional operation but are single-cycle paths in capture (the APB read
-address into the core's read data, 46.8 ps of slack at FF with no skew), and
-on ``scan_in`` into the first ``apb_clk`` flops of chains 9 to 16 (83.8 ps).
+address into the core's read data, 45.4 ps of slack at FF with no skew), and
+on ``scan_in`` into the first ``apb_clk`` flops of chains 9 to 16 (85.1 ps).
 The lockup latches alone tolerate about 4.8 ns either way. The figures come
-from ``make test-handoff`` on the backend-03 layout, timed with the flow's
-extraction at SS and FF and sign-off's uncertainties, and are given crossing
-by crossing in the production test notes.
+from ``make test-handoff`` on the layout of 1.1 (ECO 1), timed with the
+flow's extraction at SS and FF and sign-off's uncertainties, and are given
+crossing by crossing in the production test notes.
 
 Neighbours and port timing
 --------------------------
@@ -219,15 +225,16 @@ Neighbours and port timing
   to its scheduler and arrays are tested without its core.
 
 We read the views back at a top of two instances and compared each port
-group's worst slack with the flat sign-off (run views-01-readback). The
-models carry no on-chip derate, so the chip should time them with its own
-derates, as it does every cell. With the derates of the block's SDC (0.95
-early, 1.05 late) kept at the top, no group is more than 9.4 ps optimistic,
-setup at SS or hold at FF. Setup at the output groups then reads 27 to 32 ps
-pessimistic, and hold at the launch inputs 27 ps pessimistic. Without the
-derates, hold at ``launch_ready`` reads 15.0 ps optimistic. We ask the chip
-to keep 10 ps of setup margin at the block's inputs when it times with the
-models.
+group's worst slack with the flat sign-off (run views-01-readback). This was
+done on the views of the 1.0 layout (backend-03) and not repeated on the
+views of 1.1. The models carry no on-chip derate, so the chip should time
+them with its own derates, as it does every cell. With the derates of the
+block's SDC (0.95 early, 1.05 late) kept at the top, no group is more than
+9.4 ps optimistic, setup at SS or hold at FF. Setup at the output groups then
+reads 27 to 32 ps pessimistic, and hold at the launch inputs 27 ps
+pessimistic. Without the derates, hold at ``launch_ready`` reads 15.0 ps
+optimistic. We ask the chip to keep 10 ps of setup margin at the block's
+inputs when it times with the models.
 
 Rules the chip must keep
 ------------------------
@@ -251,9 +258,9 @@ We chain the eight TAPs in engine order. ``tap_tck``, ``tap_tms`` and
 ``tap_tdi``, each ``tap_tdo`` feeds the next engine's ``tap_tdi``, and
 engine 7's ``tap_tdo`` drives the chip's TDO. Each TDO changes on the falling
 edge of TCK, so every link has half a TCK period; at 50 MHz the read-back
-timed the link with 9.6 ns of setup slack at SS and 10.1 ns of hold slack at
-FF. One chip TAP port then serves all eight, and a single Update-DR starts
-BIST in every instance at once.
+of the 1.0 views (backend-03) timed the link with 9.6 ns of setup slack at
+SS and 10.1 ns of hold slack at FF. One chip TAP port then serves all eight,
+and a single Update-DR starts BIST in every instance at once.
 
 .. list-table::
    :header-rows: 1
@@ -339,7 +346,7 @@ models passes through a macro. What rests on the typical views, and is
 therefore an estimate, is:
 
 - the block's internal setup and hold slack on paths to and from the macros,
-  and the minimum period that the models give ``clk`` (1,209 ps at SS),
+  and the minimum period that the models give ``clk`` (1,236 ps at SS),
   since it covers those paths;
 - the hold margin at the macro pins at FF;
 - the macros' share of power and IR drop, which uses the specified 5 mW and

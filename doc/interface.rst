@@ -409,14 +409,39 @@ reset. A retire notice at the first two ``clk`` edges after ``rst_n`` rises
 is discarded, and one at the third is either discarded or counted as stray.
 
 ``launch_ready``, ``release_valid`` and every ``dispatchK_valid`` fall with
-``rst_n``, without waiting for a ``clk`` edge. The source of ``rst_n`` must
-assert it within 250 ps (0.2 core periods) after a rising ``clk`` edge at the
-block's pins (for example from a register on ``clk`` in the chip's reset
-controller). The three outputs are then low at the next edge with the full
-output budget of their port, and that edge is the first at which the logic
-behind the ports is in reset, so no transfer is taken at it. If ``rst_n``
-falls at another point of the cycle, the block still resets, but a transfer
-offered at the next edge can be taken and is then lost. The release of
+``rst_n``, without waiting for a ``clk`` edge, through the reset
+synchronizer's asynchronous clear. At the block's pins they are low within
+the times below after ``rst_n`` falls at its pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - output
+     - SS
+     - FF
+   * - ``launch_ready``
+     - 0.63 ns
+     - 0.32 ns
+   * - ``release_valid``
+     - 0.71 ns
+     - 0.36 ns
+   * - ``dispatchK_valid``
+     - 0.81 ns
+     - 0.43 ns
+
+For no transfer to meet the reset, a sink must see these outputs low at the
+first edge at which the logic behind its port is in reset, which is the next
+edge when ``rst_n`` falls early in the cycle. The rule for the source of
+``rst_n`` is to assert it within 250 ps (0.2 core periods) after a rising
+``clk`` edge at the block's pins, for example from a register on ``clk`` in
+the chip's reset controller. At FF the outputs then reach every sink with
+its full output budget. At SS they arrive 280 to 350 ps too late for that,
+so a sink on the 800 MHz clock can still take a transfer at the first edge
+of a core reset, and the record is lost. Until this is closed, the chip
+must hold ``launch_valid``, ``release_ready`` and every ``dispatchK_ready``
+low in the cycle in which it asserts ``rst_n``, or assert ``rst_n`` only
+while those ports are idle. If ``rst_n`` falls at another point of the
+cycle, the block still resets, with the same exposure. The release of
 ``rst_n`` is not tied to the clock. ``dispatchK_data`` and ``release_data``
 are not reset and mean nothing while their valid is low.
 

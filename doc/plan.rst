@@ -323,28 +323,44 @@ review's post-release review).
 
 The path from ``rst_n`` through the synchronizer's clear, the gate and the
 wrapper cell to each handshake output is bounded to 0.8 core periods
-(1.0 ns) in ``func`` and ``mbist``, and the port's output budget counts in
+(1.0 ns), and the port's output budget and the 35 ps uncertainty count in
 that bound. The source of ``rst_n`` asserts it within 0.2 core periods
-(250 ps) after a rising ``clk`` edge at the block's pins, so the sink sees
-the output low at the next edge with its full budget. That edge is the first
-at which the logic behind the ports can be in reset. Within the block the
-bound leaves:
+(250 ps) after a rising ``clk`` edge at the block's pins, so the sink should
+see the output low at the next edge with its full budget. That edge is the
+first at which the logic behind the ports can be in reset. The sign-off
+timer follows no path through a clear arc, so the bound stands in a file of
+its own (``resets_outputs.sdc``) that the mode constraints leave out, and
+``make check-reset-outputs`` times it with the layout tool's timer, which
+is told to follow clear arcs. The layout of 1.1 meets it at FF and misses
+it at SS:
 
 .. list-table::
    :header-rows: 1
 
    * - output
-     - output budget
-     - ``rst_n`` to the pin
+     - bound within the block
+     - SS
+     - FF
    * - ``launch_ready``
+     - 340 ps
      - 625 ps
-     - 375 ps
+     - 315 ps
    * - ``release_valid``
-     - 560 ps
-     - 440 ps
+     - 405 ps
+     - 708 ps
+     - 359 ps
    * - ``dispatchK_valid``
-     - 500 ps
-     - 500 ps
+     - 465 ps
+     - 744 to 810 ps
+     - 380 to 426 ps
+
+At SS the path holds the four hold buffers on ``rst_n`` ahead of the
+synchronizer (135 ps), the clear of its second flop (99 ps), the scan and
+BIST gates and the wrapper's mux and output buffer. No sizing closes 280 to
+350 ps. Closing it needs a change of structure, such as taking the core's
+reset one edge after the outputs are forced low, which gives the path a
+second cycle. Until then the interface asks the chip to keep the ports idle
+in the cycle in which it asserts ``rst_n``.
 
 The data outputs are not gated and behave as in 1.0.
 

@@ -12,8 +12,9 @@ Every table and sequence below is written from the routed layout by
 ``make test-handoff``, into ``build/handoff/test``. The small files are kept
 in ``handoff/test``, and each names that target on its first line. A rebuild
 from the same layout writes them again byte for byte. The figures in this
-note come from ``make test-handoff`` on the routed layout of run backend-03
-(built from commit ``6739660``).
+note come from ``make test-handoff`` and ``make checks`` on the layout of
+version 1.1, which is the routed layout of 1.0 (run backend-03) with ECO 1
+applied.
 
 .. list-table::
    :header-rows: 1
@@ -159,7 +160,7 @@ source latency on ``apb_clk`` moves it against ``clk``. Paths from
 into ``apb_clk`` the reverse, and the sweep in ``clock_skew.csv`` confirms
 that each worst slack follows the latency to 0.1 ps.
 
-.. list-table:: Worst crossings at zero skew, backend-03 layout
+.. list-table:: Worst crossings at zero skew, layout of 1.1 (ECO 1)
    :header-rows: 1
 
    * - Paths
@@ -168,23 +169,23 @@ that each worst slack follows the latency to 0.1 ps.
      - Worst path
    * - lockup latches to ``clk`` flops
      - hold
-     - 4,851 ps (SS)
+     - 4,849 ps (SS)
      - ``scan_lockup_9_0`` to ``u_core_registers.u_read_req_sync.first``
    * - lockup latches to ``clk`` flops
      - setup
-     - 4,985 ps (SS)
+     - 4,987 ps (SS)
      - ``scan_lockup_14_5`` to ``u_intake.tree_sum[19]``
    * - ``apb_clk`` flops to ``clk`` flops
      - hold
-     - 46.8 ps (FF)
+     - 45.4 ps (FF)
      - ``u_apb.read_addr[5]`` to ``u_core_registers.read_data[0]``
    * - ``clk`` flops to ``apb_clk`` flops
      - hold
-     - 101.1 ps (FF)
+     - 102.3 ps (FF)
      - ``core_in_reset`` to ``u_apb.u_in_reset_sync.first``
    * - ports timed on ``clk`` to ``apb_clk`` flops
      - hold
-     - 83.8 ps (FF)
+     - 85.1 ps (FF)
      - ``scan_in[10]`` to the scan input of ``u_apb.read_addr[7]``
 
 Every setup slack of a crossing is above 4.8 ns. The lockup latches alone
@@ -195,9 +196,9 @@ into the first ``apb_clk`` flops of chains 9 to 16.
 
 The rule for the tester and the chip is therefore: ``apb_clk`` may reach the
 block at most 45 ps before ``clk`` and at most 80 ps after it. The window
-from timing is -46.8 ps to +83.8 ps with the port paths, and -46.8 ps to
-+101.1 ps for the block's own crossings (``make test-handoff``, backend-03
-layout, ``clock_skew.csv``).
+from timing is -45.4 ps to +85.1 ps with the port paths, and -45.4 ps to
++102.3 ps for the block's own crossings (``make test-handoff``, layout of
+1.1 with ECO 1, ``clock_skew.csv``).
 
 Core wrapper
 ------------
@@ -250,6 +251,9 @@ reset and ends in Run-Test/Idle.
      - capture the port and pass it to the core
      - capture the core and drive the port from the flop
 
+``make check-svf`` plays the three wrapper sequences on the final netlist of
+1.1 and compares every TDO bit they expect (5 in each). All three pass.
+
 External test uses the scan protocol above with ``wrapper_extest.svf`` in
 place of ``wrapper_intest.svf``:
 
@@ -269,10 +273,12 @@ Memory BIST
 
 ``bist.svf`` is the whole BIST test at 50 MHz TCK. It is written from one
 step list, and the gate-level BIST check applies the same list as TCK-cycle
-vectors, so the file is simulated on the routed netlist. Before it starts,
-``rst_n`` and ``apb_rst_n`` must be released, the core clock must run at
-800 MHz, and ``scan_mode`` and ``scan_en`` must be low. After the run the
-functional core stays in reset until the next ``rst_n`` pulse.
+vectors. ``make check-svf`` also plays the file itself on the final netlist
+of 1.1 (292 TCK cycles, all 57 expected TDO bits compared), and it passes.
+Before the test starts, ``rst_n`` and ``apb_rst_n`` must be released, the
+core clock must run at 800 MHz, and ``scan_mode`` and ``scan_en`` must be
+low. After the run the functional core stays in reset until the next
+``rst_n`` pulse.
 
 .. list-table::
    :header-rows: 1
@@ -335,7 +341,8 @@ covers in the ``mbist`` mode.
 Checks
 ------
 
-These ran on the routed netlist of backend-03 with the SRAM simulation models.
+These ran in ``make checks`` on the netlist and layout of 1.1 (ECO 1) with
+the SRAM simulation models.
 
 .. list-table::
    :header-rows: 1
@@ -345,7 +352,7 @@ These ran on the routed netlist of backend-03 with the SRAM simulation models.
    * - ``make check-bist``
      - the SVF steps pass on good models, and each of the 13 runs with one
        macro's column stuck at 0 reads exactly its own fail bit over the TAP
-       and APB (45 s)
+       and APB
    * - ``make check-bist-bad``
      - fails as it must, once with refcount bank 2 stuck against the steps
        of a pass and once with the wait cut to 100 TCK cycles
@@ -354,9 +361,17 @@ These ran on the routed netlist of backend-03 with the SRAM simulation models.
    * - ``make check-extest``
      - all 616 output cells drive their ports after a load, and all 233
        input cells capture their ports
+   * - ``make check-svf``
+     - the four SVF files of the hand-off play on the netlist with no TDO
+       mismatch
+   * - ``make check-svf-bad``
+     - fails as it must on three copies: ``bist.svf`` expecting a fail
+       status after a good run, a wrapper sequence with its TDO
+       expectations removed, and one with a statement that the converter
+       does not support
    * - ``make test-handoff``
      - writes the files above, stops when the TAP instruction map differs
-       from the RTL, and fails without a routed layout (about 2 min)
+       from the RTL, and fails without a routed layout
    * - ``make test-handoff-bad``
      - fails as it must on a copy of the TAP notes with the BIST_STATUS code
        changed

@@ -1,0 +1,43 @@
+ECO 1
+=====
+
+ECO 1 turns version 1.0 into version 1.1 on the frozen layout of 1.0. The
+frozen RTL, bench and constraints stay as they are, so that make still
+rebuilds the 1.0 database. Make applies the patches here to copies under
+build/eco1 (``make eco-sources``), synthesizes the patched RTL with the same
+script, and the stage in this folder carries the change into the routed
+database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+     - why
+   * - eco1_rtl.patch
+     - the release sequencer clears a slot at the record's transfer, with
+       the head pointer's slot; the handshake outputs are ANDed with the
+       functional reset ahead of the wrapper cells; IDCODE version 2
+     - errata E1 and E2 of 1.0 (design review, post-release review), and a
+       version that a tester can tell from 1.0
+   * - eco1_bench.patch
+     - cases ``release_held``, ``reset_edge`` and ``idcode``, at the start of
+       the ``stall`` and ``resets`` runs and the end of the ``tap`` run, and a
+       check in every run that no port transfers at the first edge after
+       ``rst_n`` falls
+     - each case fails on 1.0 and passes on 1.1 (run eco1-bench)
+   * - eco1_constraints.patch
+     - the bound from ``rst_n`` to the handshake outputs, in a file of its
+       own that ``make check-reset-outputs`` reads
+     - the path runs through the synchronizer's clear, which the mode
+       constraints' timer does not follow
+   * - design.json
+     - the design description of 1.1: the patched RTL and bench
+     - read by signoff/expander_eco1.toml
+   * - eco1.mk, eco1.tcl
+     - the copies, the patch and its proof, the stage on the database, the
+       start check, the [frozen] table and the picture
+     - ``make eco``, ``make eco-start-check``, ``make eco-frozen-table``
+   * - start.sha256
+     - the SHA-256 of the 1.0 DEF and netlist from the 1.0 release notes
+     - the stage starts only from that database

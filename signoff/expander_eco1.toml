@@ -373,8 +373,7 @@ fails = "bench"
 
 [[fault]]
 name = "release_order"
-patch = "tests/cases/faults/release_order.patch"
-build = "make eco-sources"
+build = "make fault-eco1-release-order"
 fails = "bench"
 
 [[fault]]

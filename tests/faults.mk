@@ -27,6 +27,8 @@ fault-pin-edge:
 # ECO 1 UNDONE
 # Each fix of ECO 1 is taken back in the patched RTL copy that the bench of
 # 1.1 reads, and its bench case must fail.
-.PHONY: fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode
-fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode: fault-eco1-%: $(ECO_RTL_FILES)
+# The release-order fault of 1.0 is written for the patched copy, since the
+# ECO changes the lines around it.
+.PHONY: fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode fault-eco1-release-order
+fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode fault-eco1-release-order: fault-eco1-%: $(ECO_RTL_FILES)
 	patch -p1 -d $(ECO_DIR) < tests/cases/faults/eco1_$(subst -,_,$*).patch

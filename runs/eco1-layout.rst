@@ -173,4 +173,11 @@ loosened: the miss stands in tb/pending. The run wrote the record of 1.1
 to runs/signoff.csv; the ECO layout did not change with the fixes (its DEF
 has the same SHA-256).
 
-Not run here: a second whole run after the fixes (see the release run).
+After the fixes, a run of those checks alone (``--only
+lock,rebuilt,faults,goals,exceptions``, run eco1-signoff-fix) passed
+exceptions (3 of 3 items) and caught 10 of 11 faults. The fault
+``release_order`` of 1.0 no longer applied on top of ECO 1
+(``the fault's build failed, which is no catch``), so it is now written for
+the patched copy; ``--only faults`` (run eco1-faults) then gave
+``PASS  faults  11 of 11 items passed``. Goals need the other checks'
+figures, so that run could not judge them.

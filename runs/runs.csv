@@ -15,3 +15,5 @@ release-1.0,GDS (release sign-off from a clean clone),63.0,0.0,8.2,0,0,9304.9,68
 eco1-start,1.0 database rebuilt for ECO 1 (DEF and netlist equal to release-1.0),,,,,,,
 eco1-layout,ECO 1 routed (flow timer),27.2,0.0,7.4,0,0,9410.8,69250
 eco1-signoff,ECO 1 whole sign-off with the record (FAIL: exceptions goals faults),35.3,0.0,8.1,0,0,9410.8,69250
+eco1-signoff-fix,checks fixed after eco1-signoff (exceptions pass; faults 10 of 11),,,,,,,
+eco1-faults,faults of 1.1 (11 of 11),,,,,,,

@@ -17,3 +17,4 @@ eco1-layout,ECO 1 routed (flow timer),27.2,0.0,7.4,0,0,9410.8,69250
 eco1-signoff,ECO 1 whole sign-off with the record (FAIL: exceptions goals faults),35.3,0.0,8.1,0,0,9410.8,69250
 eco1-signoff-fix,checks fixed after eco1-signoff (exceptions pass; faults 10 of 11),,,,,,,
 eco1-faults,faults of 1.1 (11 of 11),,,,,,,
+eco1-tree-1.0,signoff/expander.toml on the 1.1 tree (lock design rebuilt pass; equiv fails on the 782 ECO changes),,,,,,,

@@ -56,7 +56,12 @@ matched no path of the sign-off timer, and the faults of 1.0 still read the
 own check of the ``rst_n`` path fails at SS (E2 above). Run eco1-layout
 gives the lines of each report.
 
-No release run of 1.1 was made, since a release refuses the open items.
+The release run from a clean clone of ``b9fa9fd`` (run release-1.1) gave
+SIGNOFF FAIL with 30 checks passed: the open goal on rerouted nets failed,
+and so did the record, whose figures for the number of exceptions and the
+longest bound predate the fix of the reset-to-output bound. All 11 planted
+faults were caught. Its own checks failed only ``check-reset-outputs`` at
+SS.
 
 Hand-off files
 --------------

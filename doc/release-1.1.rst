@@ -59,7 +59,8 @@ gives the lines of each report.
 The release run from a clean clone of ``b9fa9fd`` (run release-1.1) gave
 SIGNOFF FAIL with 30 checks passed: the open goal on rerouted nets failed,
 and so did the record, whose figures for the number of exceptions and the
-longest bound predate the fix of the reset-to-output bound. All 11 planted
+longest bound predate the fix of the reset-to-output bound (renewed since
+by ``--only exceptions --record``, run eco1-record). All 11 planted
 faults were caught. Its own checks failed only ``check-reset-outputs`` at
 SS.
 

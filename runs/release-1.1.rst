@@ -30,8 +30,9 @@ The goal is the open item of tb/pending, which a release refuses. The
 record failed because runs/signoff.csv was written by run eco1-signoff,
 whose constraints still held the reset-to-output bound that was then taken
 out of the mode constraints: one exception fewer, and the longest bounded
-delay is no longer 12.25 ns. The record needs renewing for those two
-figures.
+delay is no longer 12.25 ns. ``signoff run signoff/expander_eco1.toml
+--only exceptions --record`` (run eco1-record) then wrote exceptions=33 and
+max_delays_ns=11.25 to runs/signoff.csv; no release run followed it.
 
 The project's own checks then ran on the clean clone's netlist and layout:
 Vt mix, scan shift through all 24 chains, the four-state reset, BIST with

@@ -19,3 +19,4 @@ eco1-signoff-fix,checks fixed after eco1-signoff (exceptions pass; faults 10 of 
 eco1-faults,faults of 1.1 (11 of 11),,,,,,,
 eco1-tree-1.0,signoff/expander.toml on the 1.1 tree (lock design rebuilt pass; equiv fails on the 782 ECO changes),,,,,,,
 release-1.1,release sign-off of 1.1 from a clean clone (FAIL: goals open and record stale),35.3,0.0,8.1,0,0,9410.8,69250
+eco1-record,record renewed for exceptions (33) and max_delays_ns (11.25),,,,,,,

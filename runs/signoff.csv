@@ -29,10 +29,10 @@ expander_eco1,cell_area_um2,9410.79
 expander_eco1,core_area_um2,24361.4
 expander_eco1,die_area_um2,25756.4
 expander_eco1,excepted_endpoints,730
-expander_eco1,exceptions,34
+expander_eco1,exceptions,33
 expander_eco1,groups_per_lane_cycle,8
 expander_eco1,hold_slack_ns,0.008054
-expander_eco1,max_delays_ns,12.25
+expander_eco1,max_delays_ns,11.25
 expander_eco1,period_ns,1.25
 expander_eco1,power_mw,54.1946
 expander_eco1,setup_slack_ns,0.035331

@@ -1,6 +1,6 @@
 --- a/rtl/expander.sv
 +++ b/rtl/expander.sv
-@@ -163,6 +163,20 @@
+@@ -163,6 +163,33 @@
    logic                    core_apb_ready;
    logic                    core_apb_slverr;
  
@@ -18,27 +18,53 @@
 +  assign gated_release_valid  = core_release_valid & func_rst_n;
 +  assign gated_dispatch_valid = core_dispatch_valid & {PORTS{func_rst_n}};
 +
++  // The synchronizer's clear and the reset tree behind it are too slow for
++  // a sink on clk to see the fall in the cycle in which rst_n falls, so the
++  // port itself also forces the outputs low, behind the wrapper cells. The
++  // wrapper's capture flops see only the synchronized reset, and external
++  // test, in which the cells drive the outputs, keeps this gate open.
++  logic                    port_reset_open;
++  logic                    wrapped_launch_ready;
++  logic                    wrapped_release_valid;
++
++  assign port_reset_open = rst_n | wrapper_extest;
++  assign launch_ready    = wrapped_launch_ready & port_reset_open;
++  assign release_valid   = wrapped_release_valid & port_reset_open;
++
    wrapper_bank #(.WIDTH(129)) u_wrap_launch_in (
      .clk        (wrapper_clk),
      .test_drive (wrapper_intest),
-@@ -173,14 +187,14 @@
+@@ -173,15 +200,15 @@
    wrapper_bank #(.WIDTH(1)) u_wrap_launch_out (
      .clk        (wrapper_clk),
      .test_drive (wrapper_extest),
 -    .func_in    (core_launch_ready),
+-    .func_out   (launch_ready)
 +    .func_in    (gated_launch_ready),
-     .func_out   (launch_ready)
++    .func_out   (wrapped_launch_ready)
    );
  
    wrapper_bank #(.WIDTH(65)) u_wrap_release_out (
      .clk        (wrapper_clk),
      .test_drive (wrapper_extest),
 -    .func_in    ({core_release_data, core_release_valid}),
+-    .func_out   ({release_data, release_valid})
 +    .func_in    ({core_release_data, gated_release_valid}),
-     .func_out   ({release_data, release_valid})
++    .func_out   ({release_data, wrapped_release_valid})
    );
  
-@@ -213,7 +227,7 @@
+   wrapper_bank #(.WIDTH(1)) u_wrap_release_in (
+@@ -203,7 +230,8 @@
+   assign port_retire_slot    = {retire3_slot, retire2_slot, retire1_slot, retire0_slot};
+   assign port_retire_count   = {retire3_count, retire2_count, retire1_count, retire0_count};
+ 
+-  assign {dispatch3_valid, dispatch2_valid, dispatch1_valid, dispatch0_valid} = port_dispatch_valid;
++  assign {dispatch3_valid, dispatch2_valid, dispatch1_valid, dispatch0_valid} =
++    port_dispatch_valid & {PORTS{port_reset_open}};
+   assign dispatch0_data = port_dispatch_data[0];
+   assign dispatch1_data = port_dispatch_data[1];
+   assign dispatch2_data = port_dispatch_data[2];
+@@ -213,7 +241,7 @@
      wrapper_bank #(.WIDTH(129)) u_wrap_dispatch_out (
        .clk        (wrapper_clk),
        .test_drive (wrapper_extest),

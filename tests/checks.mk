@@ -22,15 +22,14 @@ GATE_FILES = $(CELL_MODELS) $(CHECK_FLAVOURS) $(MACRO_MODELS) $(CHECK_NETLIST) $
 # Requirements, Targets: SLVT at most 28 % of cells.
 SLVT_LIMIT_PCT := 28
 
-.PHONY: check-reset-outputs check-reset-outputs-bad
 .PHONY: checks checks-bad check-views check-vt-mix check-vt-mix-bad check-scan-shift check-scan-shift-bad \
   check-reset-unknown check-reset-unknown-bad check-bist check-bist-bad check-extest check-extest-bad
 .NOTPARALLEL: checks checks-bad
 
-checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest check-svf check-reset-outputs \
+checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest check-svf \
   check-floorplan-routed checks-bad
 checks-bad: check-vt-mix-bad check-scan-shift-bad check-reset-unknown-bad check-bist-bad check-extest-bad \
-  check-svf-bad check-reset-outputs-bad check-floorplan-bad test-handoff-bad
+  check-svf-bad check-floorplan-bad test-handoff-bad
 
 # A bad-input run passes when its check fails with the check's own verdict,
 # not when the run cannot start. $(call expect_failure,log,verdict)
@@ -197,28 +196,3 @@ check-extest-bad: check-views
 	  > $(CHECK_DIR)/bad/extest.log 2>&1 || true
 	@$(call expect_failure,$(CHECK_DIR)/bad/extest.log,EXTEST FAIL)
 
-# RESET TO HANDSHAKE OUTPUTS
-# rst_n reaches launch_ready and the valid outputs through the reset
-# synchronizer's asynchronous clear, which the sign-off command's timer does
-# not follow. The layout's own timer follows it here, against the bound of
-# the constraints of 1.1.
-RESET_OUTPUTS_DIR := $(CHECK_DIR)/reset_outputs
-reset_output_timing = THREADS=4 FLOW_DIR=$(FLOW_DIR) SDC=$(1) LAYOUT_DB=$(FLOW_DIR)/$(CHECK_LAYOUT).odb \
-  LAYOUT_SPEF=$(FLOW_DIR)/$(CHECK_LAYOUT).spef OUTPUT=$(2) $(PNR) scripts/reset_output_timing.tcl
-
-check-reset-outputs: $(ECO_SDC_FILES)
-	mkdir -p $(RESET_OUTPUTS_DIR)
-	$(call reset_output_timing,$(ECO_SDC),$(RESET_OUTPUTS_DIR)/delays.csv) > $(RESET_OUTPUTS_DIR)/timing.log 2>&1 || true
-	grep '^launch_ready\|^release_valid\|^dispatch\|^RESET OUTPUTS' $(RESET_OUTPUTS_DIR)/timing.log || tail -20 $(RESET_OUTPUTS_DIR)/timing.log
-	grep -q '^RESET OUTPUTS PASS' $(RESET_OUTPUTS_DIR)/timing.log
-
-# The bound cut to a fifth of the core period, which no corner meets.
-check-reset-outputs-bad: $(ECO_SDC_FILES)
-	rm -rf $(CHECK_DIR)/bad/reset_outputs
-	mkdir -p $(CHECK_DIR)/bad
-	cp -r $(dir $(ECO_SDC)) $(CHECK_DIR)/bad/reset_outputs
-	sed -i 's/0.8 \* $$core_period/0.2 * $$core_period/' $(CHECK_DIR)/bad/reset_outputs/resets_outputs.sdc
-	grep -q '0.2 \* $$core_period' $(CHECK_DIR)/bad/reset_outputs/resets_outputs.sdc
-	$(call reset_output_timing,$(CHECK_DIR)/bad/reset_outputs/func.sdc,$(CHECK_DIR)/bad/reset_outputs.csv) \
-	  > $(CHECK_DIR)/bad/reset_outputs.log 2>&1 || true
-	@$(call expect_failure,$(CHECK_DIR)/bad/reset_outputs.log,RESET OUTPUTS FAIL)

@@ -17,7 +17,8 @@ database.
    * - eco1_rtl.patch
      - the release sequencer clears a slot at the record's transfer, with
        the head pointer's slot; the handshake outputs are ANDed with the
-       functional reset ahead of the wrapper cells; IDCODE version 2
+       functional reset ahead of the wrapper cells, and with ``rst_n`` at the
+       ports behind them (open in external test); IDCODE version 2
      - errata E1 and E2 of 1.0 (design review, post-release review), and a
        version that a tester can tell from 1.0
    * - eco1_bench.patch
@@ -27,17 +28,28 @@ database.
        ``rst_n`` falls
      - each case fails on 1.0 and passes on 1.1 (run eco1-bench)
    * - eco1_constraints.patch
-     - the bound from ``rst_n`` to the handshake outputs, in a file of its
-       own that ``make check-reset-outputs`` reads
-     - the path runs through the synchronizer's clear, which the mode
-       constraints' timer does not follow
+     - the bound from ``rst_n`` to the handshake outputs, sourced by the
+       func and mbist constraints
+     - the sink must see the outputs low at the first edge after ``rst_n``
+       falls; the path through the port gates is timed by sign-off
    * - design.json
      - the design description of 1.1: the patched RTL and bench
      - read by signoff/expander_eco1.toml
    * - eco1.mk, eco1.tcl
-     - the copies, the patch and its proof, the stage on the database, the
-       start check, the [frozen] table and the picture
+     - the copies, the patch and its proof, the stage on the database (edits,
+       placement, repair, global routes), the start check, the [frozen] table
+       and the picture
      - ``make eco``, ``make eco-start-check``, ``make eco-frozen-table``
+   * - eco1_route.tcl
+     - detailed routes of the touched nets in a session from the DEF in which
+       every other net is special, its wires fixed shapes; a pass that finds
+       a new pin shut in ends, and the next frees the nets beside it
+     - the router otherwise rewires neighbours of the change too, against
+       the goal on rerouted nets
+   * - eco1_finish.tcl
+     - after ``scripts/eco_splice.py`` has put those routes into the patched
+       layout: fill, supply, checks, database, DEF, netlist and SPEF
+     - the outputs that sign-off and the views read
    * - start.sha256
      - the SHA-256 of the 1.0 DEF and netlist from the 1.0 release notes
      - the stage starts only from that database

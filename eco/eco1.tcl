@@ -240,9 +240,12 @@ if {[info exists ::env(ECO_STOP)] && $::env(ECO_STOP) eq "patched"} {
 }
 
 # REPAIR
-# Only the patch's cells and nets are repaired. Timing elsewhere is read
-# from global routes here, which is pessimistic against the routed wires.
-set setup_margin 10
+# Only the patch's cells and nets are repaired. The touched nets are later
+# routed around the fixed wires of all others, and with a margin of 10 ps the
+# patch's paths lost 44 ps from these global routes to the extracted wires
+# (-33 ps at SS, on the slot clears from release_ready), so setup is repaired
+# with a margin of 60 ps.
+set setup_margin 60
 set hold_margin 10
 set design_margin 10
 global_route -start_incremental
@@ -300,52 +303,10 @@ close $listing
 puts "eco: $added cells added, [llength $removed] removed, $resized resized, $displaced moved,\
   [llength $rerouted] nets to route again"
 
-# ROUTE
-lassign $signal_layers bottom_layer top_layer
-detailed_route -output_drc $out/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-  -top_routing_layer $top_layer -verbose 1
-set antennas [check_antennas -report_file $out/7_eco_antenna.rpt]
-if {$antennas > 0} {
-  repair_antennas
-  detailed_route -output_drc $out/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer -verbose 1
-  set antennas [check_antennas -report_file $out/7_eco_antenna.rpt]
-}
-
-# FILL AND SUPPLY
-set fillers {}
-foreach vt {R L SL} {
-  lappend fillers FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
-}
-filler_placement $fillers
-add_global_connection -net VDD -pin_pattern {^VDD$} -power
-add_global_connection -net VSS -pin_pattern {^VSS$} -ground
-global_connect
-
-# CHECKS
-check_placement -verbose
-foreach net {VDD VSS} {
-  check_power_grid -net $net
-}
-set loose [unbuffered_ports]
-if {[llength $loose]} {
-  error "eco: [llength $loose] ports have no buffer, such as [[lindex $loose 0] getName]"
-}
-
-# OUTPUT
-write_db $out/eco.odb
-write_def $out/eco.def
-write_verilog $out/eco.v
-
-# TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $out/eco.spef
-read_spef $out/eco.spef
-write_stage_report $out/7_eco.txt
-set report [open $out/7_eco.txt a]
-puts $report "antenna_violations $antennas"
-close $report
-report_checks -path_delay max -group_path_count 10 -format end > $out/7_eco_paths.txt
-report_checks -path_delay min -group_path_count 10 -format end >> $out/7_eco_paths.txt
-report_checks -path_delay max -group_path_count 2 -fields {fanout cap slew} >> $out/7_eco_paths.txt
-report_clock_skew > $out/7_eco_skew.txt
+# HAND-OFF TO ROUTING
+# The detailed router also rewires nets near a change, so the touched nets are
+# routed in a session of their own (eco1_route.tcl), from this layout, in which
+# every other net's wires are fixed shapes. Their global routes go with them.
+write_guides $out/7_eco.guide
+write_db $out/7_eco_unrouted.odb
+write_def $out/7_eco_unrouted.def

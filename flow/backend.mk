@@ -15,6 +15,9 @@ GRT_INPUTS := flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/cts.stamp
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/grt.stamp
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/route.stamp
 ECO_INPUTS := eco/eco1.tcl $(BACKEND_COMMON) $(ECO_SDC_FILES) $(ECO_PATCH) $(FLOW_DIR)/finish.stamp
+ECO_ROUTE_INPUTS := eco/eco1_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/eco.stamp
+ECO_FINISH_INPUTS := eco/eco1_finish.tcl scripts/eco_splice.py $(BACKEND_COMMON) $(ECO_SDC_FILES) \
+  $(FLOW_DIR)/eco_route.stamp
 
 .PHONY: cts grt route finish gds eco views signoff-layout signoff-timing backend-picture
 cts: $(FLOW_DIR)/4_cts.odb
@@ -31,6 +34,8 @@ $(FLOW_DIR)/grt.stamp: $(GRT_INPUTS)
 $(FLOW_DIR)/route.stamp: $(ROUTE_INPUTS)
 $(FLOW_DIR)/finish.stamp: $(FINISH_INPUTS)
 $(FLOW_DIR)/eco.stamp: $(ECO_INPUTS)
+$(FLOW_DIR)/eco_route.stamp: $(ECO_ROUTE_INPUTS)
+$(FLOW_DIR)/eco_finish.stamp: $(ECO_FINISH_INPUTS)
 
 # STAGES
 $(FLOW_DIR)/4_cts.odb: $(FLOW_DIR)/cts.stamp | $(FLOW_DIR)/3_place.odb
@@ -45,10 +50,45 @@ $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/5_1_grt.odb
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/finish.stamp | $(FLOW_DIR)/5_route.odb
 	$(BACKEND_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_finish.log
 
-# ECO 1 on the routed database of 1.0, with the constraints of 1.1.
-$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.spef &: $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/final.odb \
-  $(ECO_DIR)/patch/proved
+# ECO 1 on the routed database of 1.0, with the constraints of 1.1: the patch,
+# placement, repair and global routes; the detailed routes of the touched nets
+# alone, with every other net's wires fixed; the splice of those routes into
+# the patched layout, fill and the outputs.
+$(FLOW_DIR)/7_eco_unrouted.def $(FLOW_DIR)/7_eco.guide $(FLOW_DIR)/7_eco_rerouted.txt &: $(FLOW_DIR)/eco.stamp \
+  | $(FLOW_DIR)/final.odb $(ECO_DIR)/patch/proved
 	$(BACKEND_ENV) SDC=$(ECO_SDC) ECO_PATCH=$(ECO_PATCH) $(PNR) eco/eco1.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
+
+# A pass of the routing session that finds a new cell's pin shut in by fixed
+# wires, or leaves violations, ends with status 3. The pin, the fixed nets in
+# the violations and the places of the violations are listed, and the next
+# pass routes again too the fixed nets beside the pin, those nets, and the
+# fixed nets near those places.
+ECO_ROUTE_PASSES := 12
+$(FLOW_DIR)/7_eco_routed.def: $(FLOW_DIR)/eco_route.stamp | $(FLOW_DIR)/7_eco_unrouted.def
+	rm -f $(FLOW_DIR)/7_eco_blocked.txt $(FLOW_DIR)/7_eco_conflicts.txt $(FLOW_DIR)/7_eco_crowded.txt \
+	  $(FLOW_DIR)/7_eco_places.txt $(FLOW_DIR)/logs/7_eco_route_*.log $@
+	touch $(FLOW_DIR)/7_eco_blocked.txt $(FLOW_DIR)/7_eco_conflicts.txt $(FLOW_DIR)/7_eco_crowded.txt
+	for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
+	  log=$(FLOW_DIR)/logs/7_eco_route_$$pass.log; status=0; \
+	  $(BACKEND_ENV) $(PNR) eco/eco1_route.tcl > $$log 2>&1 || status=$$?; \
+	  grep '^eco route:' $$log || true; \
+	  if [ $$status = 0 ]; then exit 0; fi; \
+	  if [ $$status != 3 ]; then tail -20 $$log; exit 1; fi; \
+	  grep -o 'No access point for [^ ]*' $$log | awk '{print $$NF}' >> $(FLOW_DIR)/7_eco_blocked.txt || true; \
+	  sed -n 's/.*DRT-9911.*fixed wires: //p' $$log | tr ', ' '\n\n' | grep . >> $(FLOW_DIR)/7_eco_blocked.txt || true; \
+	  if ! grep -q 'DRT-9911' $$log && [ -f $(FLOW_DIR)/7_eco_places.txt ]; then \
+	    cat $(FLOW_DIR)/7_eco_places.txt >> $(FLOW_DIR)/7_eco_crowded.txt; fi; \
+	  rm -f $(FLOW_DIR)/7_eco_places.txt; \
+	  listed=$$(cat $(FLOW_DIR)/7_eco_blocked.txt $(FLOW_DIR)/7_eco_conflicts.txt $(FLOW_DIR)/7_eco_crowded.txt | sort -u | wc -l); \
+	  if [ "$$listed" = "$${before:-0}" ]; then echo "eco route: pass $$pass freed nothing more"; exit 1; fi; \
+	  before=$$listed; \
+	done; echo "eco route: pins still shut in after $(ECO_ROUTE_PASSES) passes"; exit 1
+
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.spef &: $(FLOW_DIR)/eco_finish.stamp \
+  | $(FLOW_DIR)/7_eco_routed.def
+	python3 scripts/eco_splice.py --patched $(FLOW_DIR)/7_eco_unrouted.def --routed $(FLOW_DIR)/7_eco_routed.def \
+	  --nets $(FLOW_DIR)/7_eco_rerouted.txt $(FLOW_DIR)/7_eco_released.txt --output $(FLOW_DIR)/7_eco_spliced.def 2>&1 | tee $(FLOW_DIR)/logs/7_eco_splice.log
+	$(BACKEND_ENV) SDC=$(ECO_SDC) $(PNR) eco/eco1_finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco_finish.log
 
 # GDS
 # The fakeregfile has no layout in the kit, so its cells stay empty.

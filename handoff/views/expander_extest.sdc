@@ -1,5 +1,5 @@
 # Written by make views; make handoff-views copies it to handoff/views.
-# core_clk reaches its registers 302.0 ps after its port at SS and 168.6 ps at FF, on average.
+# core_clk reaches its registers 318.2 ps after its port at SS and 178.4 ps at FF, on average.
 # apb_clk reaches its registers 132.6 ps after its port at SS and 72.1 ps at FF, on average.
 # tap_clk reaches its registers 99.1 ps after its port at SS and 53.6 ps at FF, on average.
 current_design expander
@@ -17,19 +17,19 @@ set_clock_uncertainty -hold 8.0000 tap_clk
 set_propagated_clock [get_clocks {tap_clk}]
 set_input_delay 66.0 -clock [get_clocks {apb_clk}] -min [get_ports {apb_addr[*] apb_enable apb_rst_n apb_sel apb_wdata[*] apb_write}]
 set_input_delay 4144.7 -clock [get_clocks {apb_clk}] -max [get_ports {apb_addr[*] apb_enable apb_rst_n apb_sel apb_wdata[*] apb_write}]
-set_input_delay 155.8 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid rst_n scan_en scan_in[*] scan_mode}]
-set_input_delay 4325.7 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready rst_n scan_en scan_in[*] scan_mode}]
-set_input_delay 5325.7 -clock [get_clocks {core_clk}] -max [get_ports {launch_data[*] launch_valid}]
-set_input_delay 4805.7 -clock [get_clocks {core_clk}] -max [get_ports {release_ready}]
-set_input_delay 5765.7 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
+set_input_delay 165.7 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid rst_n scan_en scan_in[*] scan_mode}]
+set_input_delay 4342.2 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready rst_n scan_en scan_in[*] scan_mode}]
+set_input_delay 5342.2 -clock [get_clocks {core_clk}] -max [get_ports {launch_data[*] launch_valid}]
+set_input_delay 4822.2 -clock [get_clocks {core_clk}] -max [get_ports {release_ready}]
+set_input_delay 5782.2 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
 set_input_delay 49.0 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdi tap_tms tap_trst_n}]
 set_input_delay 8108.5 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdi tap_tms tap_trst_n}]
 set_output_delay -66.0 -clock [get_clocks {apb_clk}] -min [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay 3855.3 -clock [get_clocks {apb_clk}] -max [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_output_delay -155.8 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
-set_output_delay 3674.3 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
-set_output_delay 4674.3 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
-set_output_delay 4154.3 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
+set_output_delay -165.7 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
+set_output_delay 3657.8 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
+set_output_delay 4657.8 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
+set_output_delay 4137.8 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
 set_output_delay -49.0 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
 set_output_delay 7891.5 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdo}]
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 10000.0000

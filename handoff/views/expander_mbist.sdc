@@ -1,6 +1,6 @@
 # Written by make views; make handoff-views copies it to handoff/views.
-# core_clk reaches its registers 302.6 ps after its port at SS and 168.6 ps at FF, on average.
-# apb_clk reaches its registers 133.0 ps after its port at SS and 72.0 ps at FF, on average.
+# core_clk reaches its registers 319.3 ps after its port at SS and 178.8 ps at FF, on average.
+# apb_clk reaches its registers 133.0 ps after its port at SS and 72.1 ps at FF, on average.
 # tap_clk reaches its registers 99.1 ps after its port at SS and 53.6 ps at FF, on average.
 current_design expander
 create_clock -name core_clk -period 1250.0000 [get_ports {clk}]
@@ -17,25 +17,26 @@ set_clock_uncertainty -hold 8.0000 tap_clk
 set_propagated_clock [get_clocks {tap_clk}]
 set_input_delay 66.0 -clock [get_clocks {apb_clk}] -min [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
 set_input_delay 4145.2 -clock [get_clocks {apb_clk}] -max [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
-set_input_delay 156.1 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid scan_en scan_in[*] scan_mode}]
-set_input_delay 826.1 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready scan_en scan_in[*] scan_mode}]
-set_input_delay 951.1 -clock [get_clocks {core_clk}] -max [get_ports {launch_data[*] launch_valid}]
-set_input_delay 886.1 -clock [get_clocks {core_clk}] -max [get_ports {release_ready}]
-set_input_delay 1006.1 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
+set_input_delay 165.3 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid scan_en scan_in[*] scan_mode}]
+set_input_delay 844.1 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready scan_en scan_in[*] scan_mode}]
+set_input_delay 969.1 -clock [get_clocks {core_clk}] -max [get_ports {launch_data[*] launch_valid}]
+set_input_delay 904.1 -clock [get_clocks {core_clk}] -max [get_ports {release_ready}]
+set_input_delay 1024.1 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
 set_input_delay 49.0 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdi tap_tms tap_trst_n}]
 set_input_delay 8108.5 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdi tap_tms tap_trst_n}]
 set_output_delay -66.0 -clock [get_clocks {apb_clk}] -min [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay 3854.8 -clock [get_clocks {apb_clk}] -max [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_output_delay -156.1 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
-set_output_delay 173.9 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
-set_output_delay 298.9 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
-set_output_delay 233.9 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
+set_output_delay -165.3 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
+set_output_delay 155.9 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
+set_output_delay 280.9 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
+set_output_delay 215.9 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
 set_output_delay -49.0 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
 set_output_delay 7891.5 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdo}]
 set_max_delay -ignore_clock_latency -from [get_clocks {apb_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {apb_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {tap_clk}] -to [get_clocks {core_clk}] 1250.0000
+set_max_delay -from [get_ports {rst_n}] -to [list [get_ports {dispatch0_valid}] [get_ports {dispatch1_valid}] [get_ports {dispatch2_valid}] [get_ports {dispatch3_valid}] [get_ports {launch_ready}] [get_ports {release_valid}]] 1000.0000
 set_max_delay -ignore_clock_latency -from [list [get_ports {apb_rst_n}] [get_ports {rst_n}]] 1250.0000
 set_false_path -hold -from [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]] -to [get_clocks {core_clk}]
 set_false_path -hold -from [get_clocks {core_clk}] -to [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]]

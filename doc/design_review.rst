@@ -352,21 +352,25 @@ copy of the 1.1 RTL.
        interface sentence on outputs reaching their reset values at the
        second edge described the defect.
      - The three outputs are ANDed with ``func_rst_n`` ahead of the wrapper
-       cells, so external test is unchanged. The BIST case is closed: the
-       hold comes from a flop and its path to the ports is timed by
-       sign-off. The path from ``rst_n`` through the synchronizer's clear is
-       bounded to 0.8 core periods (1.0 ns) with the output budget counted
-       in it, for a source that asserts ``rst_n`` within 250 ps after a
-       rising ``clk`` edge. It meets the bound at FF and misses it at SS by
-       280 to 350 ps, so at SS the ``rst_n`` case stays open, and the
-       interface asks the chip to keep the ports idle in the cycle in which
-       it asserts ``rst_n``.
+       cells, which closes the BIST case: the hold comes from a flop, and its
+       path to the ports is timed as any register path. Behind the wrapper
+       cells each output is also ANDed with ``rst_n`` itself, a gate that
+       external test holds open, so external test is unchanged. The outputs
+       then fall with ``rst_n`` through one gate, without waiting for the
+       synchronizer's clear or an edge. The path from ``rst_n`` to each
+       output is bounded to 0.8 core periods (1.0 ns) with the port's output
+       budget counted in it, for a source that asserts ``rst_n`` within
+       250 ps after a rising ``clk`` edge (constraints ``resets_outputs.sdc``,
+       sourced by func and mbist).
      - ``reset_edge`` (``rst_n`` falling 0.2 ns after an edge with every port
        offering a transfer, and the first edge of a BIST hold started
        through the TAP), ``resets``, which now fails on any transfer at the
        first edge after ``rst_n`` falls, planted fault
-       ``eco1_outputs_open``, and ``make check-reset-outputs`` for the
-       bound (fails at SS, listed as open).
+       ``eco1_outputs_open`` (both gates taken out), and sign-off's slack
+       check, which times the bound in func and mbist at SS and FF. A first
+       version forced the outputs through the synchronizer's clear; that path
+       missed the bound at SS by up to 345 ps and was replaced (run
+       eco1-layout2).
    * - E3
      - low
      - The reference model checked a ``SLOT_LIMIT`` write on bits [8:0]

@@ -409,39 +409,45 @@ reset. A retire notice at the first two ``clk`` edges after ``rst_n`` rises
 is discarded, and one at the third is either discarded or counted as stray.
 
 ``launch_ready``, ``release_valid`` and every ``dispatchK_valid`` fall with
-``rst_n``, without waiting for a ``clk`` edge, through the reset
-synchronizer's asynchronous clear. At the block's pins they are low within
-the times below after ``rst_n`` falls at its pin.
+``rst_n``, without waiting for a ``clk`` edge: at each of these ports a gate
+forces the output low while ``rst_n`` is low (in external test the boundary
+register drives the ports and the gate is open). At the block's pins they are
+low within the times below after ``rst_n`` falls at its pin. Sign-off holds
+each output to the bound at every corner; SS and FF give the delays of the
+1.1 layout.
 
 .. list-table::
    :header-rows: 1
 
    * - output
+     - bound
      - SS
      - FF
    * - ``launch_ready``
-     - 0.63 ns
-     - 0.32 ns
+     - 340 ps
+     - 329 ps
+     - 176 ps
    * - ``release_valid``
-     - 0.71 ns
-     - 0.36 ns
+     - 405 ps
+     - 386 ps
+     - 212 ps
    * - ``dispatchK_valid``
-     - 0.81 ns
-     - 0.43 ns
+     - 465 ps
+     - 346 to 412 ps
+     - 178 to 217 ps
 
-For no transfer to meet the reset, a sink must see these outputs low at the
-first edge at which the logic behind its port is in reset, which is the next
-edge when ``rst_n`` falls early in the cycle. The rule for the source of
-``rst_n`` is to assert it within 250 ps (0.2 core periods) after a rising
-``clk`` edge at the block's pins, for example from a register on ``clk`` in
-the chip's reset controller. At FF the outputs then reach every sink with
-its full output budget. At SS they arrive 280 to 350 ps too late for that,
-so a sink on the 800 MHz clock can still take a transfer at the first edge
-of a core reset, and the record is lost. Until this is closed, the chip
-must hold ``launch_valid``, ``release_ready`` and every ``dispatchK_ready``
-low in the cycle in which it asserts ``rst_n``, or assert ``rst_n`` only
-while those ports are idle. If ``rst_n`` falls at another point of the
-cycle, the block still resets, with the same exposure. The release of
+Each bound is what is left of 0.8 core periods (1.0 ns) after the port's
+output budget and the clock uncertainty. For no transfer to meet the reset,
+a sink must see these outputs low at the first edge at which the logic
+behind its port is in reset, which is the next edge when ``rst_n`` falls
+early in the cycle. The source of ``rst_n`` must therefore assert it within
+250 ps (0.2 core periods) after a rising ``clk`` edge at the block's pins,
+for example from a register on ``clk`` in the chip's reset controller. The
+outputs then reach every sink within its output budget before the next edge.
+If ``rst_n`` falls later in the cycle, the block still resets, but a sink may
+take a transfer at the next edge, and that record is lost. While ``rst_n``
+is low, the outputs stay low; after it rises they stay low until the logic
+behind them has left reset (the synchronizer above). The release of
 ``rst_n`` is not tied to the clock. ``dispatchK_data`` and ``release_data``
 are not reset and mean nothing while their valid is low.
 

@@ -310,29 +310,32 @@ instruction register and wrapper mode are reset asynchronously by
 ``tap_trst_n``.
 
 The handshake outputs (``launch_ready``, ``release_valid`` and
-``dispatchK_valid``) pass an AND gate with ``func_rst_n`` ahead of their
-wrapper cells, so they are low whenever the functional core is in reset. The
-synchronizer clears its output as soon as ``rst_n`` falls, and the outputs
-fall in that cycle, one edge before the core's registers take their reset. A BIST hold comes from a flop,
-so with BIST the outputs are low in the cycle after the edge that sets the
-hold. The wrapper cells are unchanged, and so is external test. In 1.0 the
-handshake outputs came from synchronously reset flops and stayed high for
-that one cycle, so a transfer offered then was taken at the edge that reset
-the logic behind the port, and the record was lost (row E2 of the design
-review's post-release review).
+``dispatchK_valid``) pass two AND gates. The first, with ``func_rst_n``, sits
+ahead of their wrapper cells, so they are low whenever the functional core is
+in reset; a BIST hold comes from a flop, so with BIST the outputs are low in
+the cycle after the edge that sets the hold. The second, with ``rst_n``
+itself, sits behind the wrapper cells at the ports and is held open in
+external test (``rst_n | wrapper_extest``), so the boundary register still
+drives the ports there and external test is unchanged. When ``rst_n`` falls,
+the outputs fall through that one gate in the same cycle, one edge before
+the core's registers take their reset, without waiting for the
+synchronizer's clear or its reset tree. In 1.0 the handshake outputs came
+from synchronously reset flops and stayed high for that one cycle, so a
+transfer offered then was taken at the edge that reset the logic behind the
+port, and the record was lost (row E2 of the design review's post-release
+review).
 
-The path from ``rst_n`` through the synchronizer's clear, the gate and the
-wrapper cell to each handshake output is bounded to 0.8 core periods
-(1.0 ns), and the port's output budget and the 35 ps uncertainty count in
-that bound. The source of ``rst_n`` asserts it within 0.2 core periods
-(250 ps) after a rising ``clk`` edge at the block's pins, so the sink should
-see the output low at the next edge with its full budget. That edge is the
-first at which the logic behind the ports can be in reset. The sign-off
-timer follows no path through a clear arc, so the bound stands in a file of
-its own (``resets_outputs.sdc``) that the mode constraints leave out, and
-``make check-reset-outputs`` times it with the layout tool's timer, which
-is told to follow clear arcs. The layout of 1.1 meets it at FF and misses
-it at SS:
+The path from ``rst_n`` through the port gate to each handshake output is
+bounded to 0.8 core periods (1.0 ns), and the port's output budget and the
+35 ps uncertainty count in that bound (``resets_outputs.sdc``, sourced by
+the func and mbist constraints). The source of ``rst_n`` asserts it within
+0.2 core periods (250 ps) after a rising ``clk`` edge at the block's pins,
+so the sink sees the output low at the next edge with its full budget. That
+edge is the first at which the logic behind the ports can be in reset. The
+rise of ``rst_n`` takes the same path while the synchronized reset still
+holds the outputs low, and is bounded alike. Sign-off times the bound in
+both modes at SS and FF. The flow's timer on the 1.1 layout (run
+eco1-layout2) gives:
 
 .. list-table::
    :header-rows: 1
@@ -343,24 +346,22 @@ it at SS:
      - FF
    * - ``launch_ready``
      - 340 ps
-     - 625 ps
-     - 315 ps
+     - 329 ps
+     - 176 ps
    * - ``release_valid``
      - 405 ps
-     - 708 ps
-     - 359 ps
+     - 386 ps
+     - 212 ps
    * - ``dispatchK_valid``
      - 465 ps
-     - 744 to 810 ps
-     - 380 to 426 ps
+     - 346 to 412 ps
+     - 178 to 217 ps
 
-At SS the path holds the four hold buffers on ``rst_n`` ahead of the
-synchronizer (135 ps), the clear of its second flop (99 ps), the scan and
-BIST gates and the wrapper's mux and output buffer. No sizing closes 280 to
-350 ps. Closing it needs a change of structure, such as taking the core's
-reset one edge after the outputs are forced low, which gives the path a
-second cycle. Until then the interface asks the chip to keep the ports idle
-in the cycle in which it asserts ``rst_n``.
+A first version of the fix forced the outputs through the synchronizer's
+clear alone. At SS that path held the four hold buffers on ``rst_n`` ahead
+of the synchronizer, the clear of its second flop, the scan and BIST gates
+and the wrapper's mux and output buffer, and took 625 to 810 ps, 280 to
+350 ps over the bound; the gate at the port replaced it.
 
 The data outputs are not gated and behave as in 1.0.
 

@@ -25,17 +25,17 @@ expander_eco1,bench_groups_per_cycle,16
 expander_eco1,bench_lanes,2
 expander_eco1,bench_steady_end_ns,1615
 expander_eco1,bench_steady_start_ns,335
-expander_eco1,cell_area_um2,9410.79
+expander_eco1,cell_area_um2,9404.48
 expander_eco1,core_area_um2,24361.4
 expander_eco1,die_area_um2,25756.4
-expander_eco1,excepted_endpoints,730
-expander_eco1,exceptions,33
+expander_eco1,excepted_endpoints,766
+expander_eco1,exceptions,34
 expander_eco1,groups_per_lane_cycle,8
-expander_eco1,hold_slack_ns,0.008054
-expander_eco1,max_delays_ns,11.25
+expander_eco1,hold_slack_ns,0.006446
+expander_eco1,max_delays_ns,12.25
 expander_eco1,period_ns,1.25
-expander_eco1,power_mw,54.1946
-expander_eco1,setup_slack_ns,0.035331
-expander_eco1,synth_cells,57456
+expander_eco1,power_mw,54.2459
+expander_eco1,setup_slack_ns,0.010171
+expander_eco1,synth_cells,57497
 expander_eco1,timed_endpoints,112054
-expander_eco1,wire_length_um,559339
+expander_eco1,wire_length_um,558753

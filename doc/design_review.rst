@@ -295,8 +295,8 @@ gives the finding, the change made for it and the run that shows it.
        synchronous 100 MHz clock. That holds only if the tester drives both
        from one clock, in phase.
      - The rule is stated in the test protocol and the integration notes,
-       with its window: ``apb_clk`` may arrive at most 45 ps before ``clk``
-       and at most 80 ps after it. The limit is hold on crossings that are
+       with its window: ``apb_clk`` may arrive at most 35 ps before ``clk``
+       (45 ps at 1.0) and at most 80 ps after it. The limit is hold on crossings that are
        synchronized in functional operation but single-cycle paths in
        capture. The lockup latches alone allow about 4.8 ns either way.
      - ``make test-handoff`` (``clock_skew.csv``: slack of every crossing

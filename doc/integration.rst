@@ -122,7 +122,7 @@ its 16 um pad. The block's static IR figure assumes exactly this pattern.
      -
 
 These power and IR figures are those of the 1.0 layout (backend-03). On the
-layout of 1.1, run eco1-signoff measured 54.19 mW and the same drop of
+layout of 1.1, run eco1-signoff2 measured 54.25 mW and the same drop of
 1.56 %. Of the 54.0 mW, 41.0 mW is the macros'
 specified power (5 mW for the 256x128 store and 3 mW for each of the twelve
 64x64 register files), not a figure of their models. The block's own static
@@ -162,11 +162,11 @@ The chip's reset controller must assert each instance's ``rst_n`` within
 250 ps after a rising ``clk`` edge at the block's pins, for example from a
 register on ``clk``, and can release it at any time. The block forces
 ``launch_ready``, ``release_valid`` and ``dispatchK_valid`` low as
-``rst_n`` falls. At FF they reach the neighbours in time for the next edge,
-so no transfer meets the reset. At SS they arrive up to 350 ps too late for
-that (interface, Resets), so in 1.1 the chip must also hold
-``launch_valid``, ``release_ready`` and every ``dispatchK_ready`` of an
-instance low in the cycle in which it asserts that instance's ``rst_n``.
+``rst_n`` falls, through a gate at each port, within bounds of 340 ps
+(``launch_ready``) to 465 ps (``dispatchK_valid``) after
+``rst_n`` at the pins (329 to 412 ps at SS on the 1.1 layout). With the
+ports' output budgets, they reach the neighbours in time for the next edge
+at every corner, so no transfer meets the reset (interface, Resets).
 
 ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
 functional operation and in memory BIST. The chip's clock trees must meet the
@@ -198,15 +198,15 @@ Test clocks
 
 In scan shift, scan capture and wrapper external test, ``clk`` and
 ``apb_clk`` must come from one 100 MHz tester clock and reach every instance
-in phase: ``apb_clk`` may arrive at most 45 ps before ``clk`` and at most
-80 ps after it. The limit is hold on crossings that are synchronized in
-functional operation but are single-cycle paths in capture (the APB read
-address into the core's read data, 45.4 ps of slack at FF with no skew), and
-on ``scan_in`` into the first ``apb_clk`` flops of chains 9 to 16 (85.1 ps).
-The lockup latches alone tolerate about 4.8 ns either way. The figures come
-from ``make test-handoff`` on the layout of 1.1 (ECO 1), timed with the
-flow's extraction at SS and FF and sign-off's uncertainties, and are given
-crossing by crossing in the production test notes.
+in phase: ``apb_clk`` may arrive at most 35 ps before ``clk`` and at most
+80 ps after it (45 ps before at 1.0). The limit is hold on crossings that
+are synchronized in functional operation but are single-cycle paths in
+capture (the APB read address into the core's read data, 37.1 ps of slack
+at FF with no skew), and on ``scan_in`` into the first ``apb_clk`` flops of
+chains 9 to 16 (97.5 ps). The lockup latches alone tolerate about 4.8 ns
+either way. The figures come from ``make test-handoff`` on the layout of
+1.1 (run eco1-layout2), timed with the flow's extraction at SS and FF and
+sign-off's uncertainties, and are given crossing by crossing in the production test notes.
 
 Neighbours and port timing
 --------------------------

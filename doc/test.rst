@@ -169,23 +169,23 @@ that each worst slack follows the latency to 0.1 ps.
      - Worst path
    * - lockup latches to ``clk`` flops
      - hold
-     - 4,849 ps (SS)
+     - 4,835 ps (SS)
      - ``scan_lockup_9_0`` to ``u_core_registers.u_read_req_sync.first``
    * - lockup latches to ``clk`` flops
      - setup
-     - 4,987 ps (SS)
+     - 4,996 ps (FF)
      - ``scan_lockup_14_5`` to ``u_intake.tree_sum[19]``
    * - ``apb_clk`` flops to ``clk`` flops
      - hold
-     - 45.4 ps (FF)
-     - ``u_apb.read_addr[5]`` to ``u_core_registers.read_data[0]``
+     - 37.1 ps (FF)
+     - ``u_apb.read_addr[3]`` to ``u_core_registers.read_data[17]``
    * - ``clk`` flops to ``apb_clk`` flops
      - hold
-     - 102.3 ps (FF)
+     - 109.8 ps (FF)
      - ``core_in_reset`` to ``u_apb.u_in_reset_sync.first``
    * - ports timed on ``clk`` to ``apb_clk`` flops
      - hold
-     - 85.1 ps (FF)
+     - 97.5 ps (FF)
      - ``scan_in[10]`` to the scan input of ``u_apb.read_addr[7]``
 
 Every setup slack of a crossing is above 4.8 ns. The lockup latches alone
@@ -195,10 +195,13 @@ operation but are real single-cycle paths in capture, and by ``scan_in``
 into the first ``apb_clk`` flops of chains 9 to 16.
 
 The rule for the tester and the chip is therefore: ``apb_clk`` may reach the
-block at most 45 ps before ``clk`` and at most 80 ps after it. The window
-from timing is -45.4 ps to +85.1 ps with the port paths, and -45.4 ps to
-+102.3 ps for the block's own crossings (``make test-handoff``, layout of
-1.1 with ECO 1, ``clock_skew.csv``).
+block at most 35 ps before ``clk`` and at most 80 ps after it. The window
+from timing is -37.1 ps to +97.5 ps with the port paths, and -37.1 ps to
++109.8 ps for the block's own crossings (``make test-handoff`` on the layout
+of 1.1, run eco1-layout2, ``clock_skew.csv``). At 1.0 the rule allowed
+45 ps before ``clk``; on the ECO layout the hold of the APB read address
+into the core's read data at FF is 37.1 ps, against 46.8 ps at 1.0. The
+cause was not traced.
 
 Core wrapper
 ------------

@@ -1,8 +1,8 @@
 release-1.1: release sign-off of 1.1 from a clean clone
 =======================================================
 
-We cloned commit ``b9fa9fd`` into an empty folder and ran ``make signoff
-SIGNOFF_ARGS=--release`` (77 minutes on this machine). The build rebuilt the
+Commit ``b9fa9fd`` was cloned into an empty folder and ``make signoff
+SIGNOFF_ARGS=--release`` ran there (77 minutes on this machine). The build rebuilt the
 1.0 database with the frozen scripts and found its DEF and netlist equal to
 the 1.0 release notes, applied ECO 1 (3,994 cells added, 2,959 removed, 0
 moved, the same counts as in run eco1-layout), and wrote the views and the

@@ -20,3 +20,7 @@ eco1-faults,faults of 1.1 (11 of 11),,,,,,,
 eco1-tree-1.0,signoff/expander.toml on the 1.1 tree (lock design rebuilt pass; equiv fails on the 782 ECO changes),,,,,,,
 release-1.1,release sign-off of 1.1 from a clean clone (FAIL: goals open and record stale),35.3,0.0,8.1,0,0,9410.8,69250
 eco1-record,record renewed for exceptions (33) and max_delays_ns (11.25),,,,,,,
+eco1-layout2,ECO 1 with the port gate on rst_n and the touched nets routed alone (flow timer),6.1,0.0,5.8,0,0,9404.5,69144
+eco1-signoff2,whole sign-off of 1.1 with the record (FAIL: goals only for the pending row of the met rerouted-net goal),10.2,0.0,6.4,0,0,9404.5,69144
+eco1-tree-1.0b,signoff/expander.toml on the tree of 62b4997 (lock design rebuilt pass; equiv fails on the 782 ECO changes),,,,,,,
+release-1.1b,release sign-off of 1.1 from a clean clone of dea0284 (SIGNOFF PASS; own checks pass),10.2,0.0,6.4,0,0,9404.5,69144

@@ -3,6 +3,10 @@ PNR := laypnr -exit
 SIMULATOR := poppy
 
 # LIBRARIES
+# The machine gives the flow scripts' folder as FLOW_HOME; a shell without it
+# takes the installed place, and the layout scripts read it too.
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 # Slow corner, RVT first so that it sets the default flavour, then LVT and
 # SLVT for late paths; the macros come last because their Liberty is in ns.
 ASAP7_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM

@@ -92,7 +92,7 @@ signoff: $(MACRO_LIBS) eco-sources
 # 1.1 (the lock, and the patched RTL and bench with mutants and coverage),
 # the frozen flow through placement with its floorplan rules (and their
 # failing case), equivalence of the placed netlist, and the constraints of
-# every mode of 1.1 on the placed design. Each step runs even when an earlier
+# every mode of 1.1 on its synthesized netlist. Each step runs even when an earlier
 # one fails, and the last line counts them.
 CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
@@ -104,8 +104,11 @@ ci-model:
 ci-signoff: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j 4
 
-ci-early: $(PLACED_DEF) $(MACRO_LIBS) eco-sources
-	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) --out build/signoff-early -j 4
+# The constraints of 1.1 are judged on its synthesized netlist, which holds
+# the port gates that the reset-to-output bound times; the placed design of
+# 1.0 has no path for that bound.
+ci-early: $(ECO_SYNTH_NETLIST) $(MACRO_LIBS) eco-sources
+	signoff run $(SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out build/signoff-early -j 4
 
 ci:
 	@mkdir -p build/ci

@@ -40,6 +40,13 @@ ECO_SYNTH_NETLIST := $(ECO_SYNTH_DIR)/expander.v
 $(ECO_SYNTH_NETLIST): tools/synth.tcl $(ECO_RTL_FILES) $(ECO_SDC_FILES)
 	$(call synthesize,$(ECO_SYNTH_DIR),$(ECO_SDC),$(ECO_RTL_FILES))
 
+# The doubly patched RTL of version 1.2, with the same script and settings.
+ECO2_SYNTH_DIR := $(ECO2_DIR)/synth
+ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/expander.v
+
+$(ECO2_SYNTH_NETLIST): tools/synth.tcl $(ECO2_RTL_FILES) $(ECO2_SDC_FILES)
+	$(call synthesize,$(ECO2_SYNTH_DIR),$(ECO2_SDC),$(ECO2_RTL_FILES))
+
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.

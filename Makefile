@@ -24,6 +24,15 @@ ECO_SDC := $(ECO_DIR)/constraints/func.sdc
 ECO_PATCH := $(ECO_DIR)/patch/patch.tcl
 SIGNOFF_CONFIG := signoff/expander_eco1.toml
 
+# VERSION 1.2
+# Version 1.2 is the routed database of 1.1 with the metal-only ECO 2, whose
+# patches apply to the copies of 1.1 under build/eco2.
+ECO2_DIR := build/eco2
+ECO2_RTL_FILES := $(RTL_FILES:%=$(ECO2_DIR)/%)
+ECO2_BENCH := $(ECO2_DIR)/tb/expander_tb.sv
+ECO2_SDC_FILES := $(ECO_SDC_FILES:$(ECO_DIR)/%=$(ECO2_DIR)/%)
+ECO2_SDC := $(ECO2_DIR)/constraints/func.sdc
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
@@ -32,6 +41,7 @@ include tools/tools.mk
 -include tests/faults.mk
 -include tests/svf.mk
 -include eco/eco1.mk
+-include eco/eco2.mk
 
 # SYNTHESIS AND EQUIVALENCE
 .PHONY: synth eq eq-placed eq-final

@@ -94,6 +94,13 @@ eq-netlists-run: $(EQ_NETLIST) $(EQ_GOLDEN) tools/eqcheck_netlists.yaml
 PNR_CTS_OPTIONS := -max_skew 30 -max_sink_slew 75
 # repair_design leaves ports under case analysis unbuffered unless told.
 PNR_CASE_PORT_OPTIONS := -case_ports
+# The ECO's last setup repair on the routed layout is the layout tool's own
+# command, kept in a hook that the stage sources.
+PNR_ROUTED_REPAIR := tools/routed_repair.tcl
+# The router's error for a pin that fixed wires shut in, and the reading of
+# its log between routing passes.
+PNR_SHUT_IN_ERROR := *DRT-0073*
+PNR_ROUTE_LOG := tools/route_log.sh
 
 # PROJECT CHECKS
 # Gate-level runs start from X in four states with the kit's cell models.

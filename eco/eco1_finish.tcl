@@ -46,9 +46,7 @@ foreach inst [$block getInsts] {
 }
 puts "eco finish: [dict size $old_cells] cells of 1.0, $locked of them here locked"
 lassign $signal_layers bottom_layer top_layer
-repair_routed_timing -setup_margin 5 -skip_hold -skip_design -skip_layers \
-  -extract_args [list -ext_model_file $platform_dir/rcx_patterns.rules] \
-  -route_args [list -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer]
+source $::env(ROUTED_REPAIR)
 foreach inst [$block getInsts] {
   if {[dict exists $old_cells [$inst getName]]} {
     $inst setDoNotTouch 0

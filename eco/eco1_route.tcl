@@ -281,12 +281,13 @@ if {$guided != [dict size $touched]} {
   error "eco route: [dict size $touched] nets to route, $guided with global routes"
 }
 
-# A pin that fixed wires shut in stops the pass (DRT-0073), which the make rule
-# then runs again with the pins that the router named listed.
+# A pin that fixed wires shut in stops the pass with the router's error for a
+# pin without an access point. The make rule then runs the pass again with the
+# pins that the router named listed.
 lassign $signal_layers bottom_layer top_layer
 if {[catch {detailed_route -output_drc $out/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
       -top_routing_layer $top_layer -verbose 1} message]} {
-  if {[string match *DRT-0073* $message]} {
+  if {[string match $::env(SHUT_IN_ERROR) $message]} {
     puts "eco route: pins shut in: $message"
     exit 3
   }

@@ -1,5 +1,6 @@
 # LAYOUT FROM THE CLOCK TREE TO GDS
-BACKEND_ENV = $(FLOW_ENV) CTS_OPTIONS="$(PNR_CTS_OPTIONS)" CASE_PORT_OPTIONS="$(PNR_CASE_PORT_OPTIONS)"
+BACKEND_ENV = $(FLOW_ENV) CTS_OPTIONS="$(PNR_CTS_OPTIONS)" CASE_PORT_OPTIONS="$(PNR_CASE_PORT_OPTIONS)" \
+  ROUTED_REPAIR=$(PNR_ROUTED_REPAIR) SHUT_IN_ERROR="$(PNR_SHUT_IN_ERROR)"
 BACKEND_COMMON := flow/backend.tcl flow/checks.tcl $(FLOW_SETTINGS) $(SDC_FILES)
 ASAP7_DIR := $(FLOW_HOME)/platforms/asap7
 PLATFORM_GDS := $(addprefix $(ASAP7_DIR)/gds/asap7sc7p5t_28_,R_220121a.gds L_220121a.gds SL_220121a.gds)
@@ -16,7 +17,7 @@ ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/grt.stamp
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/route.stamp
 ECO_INPUTS := eco/eco1.tcl $(BACKEND_COMMON) $(ECO_SDC_FILES) $(ECO_PATCH) $(FLOW_DIR)/finish.stamp
 ECO_ROUTE_INPUTS := eco/eco1_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/eco.stamp
-ECO_FINISH_INPUTS := eco/eco1_finish.tcl scripts/eco_splice.py $(BACKEND_COMMON) $(ECO_SDC_FILES) \
+ECO_FINISH_INPUTS := eco/eco1_finish.tcl $(PNR_ROUTED_REPAIR) scripts/eco_splice.py $(BACKEND_COMMON) $(ECO_SDC_FILES) \
   $(FLOW_DIR)/eco_route.stamp
 
 .PHONY: cts grt route finish gds eco views signoff-layout signoff-timing backend-picture
@@ -74,9 +75,8 @@ $(FLOW_DIR)/7_eco_routed.def: $(FLOW_DIR)/eco_route.stamp | $(FLOW_DIR)/7_eco_un
 	  grep '^eco route:' $$log || true; \
 	  if [ $$status = 0 ]; then exit 0; fi; \
 	  if [ $$status != 3 ]; then tail -20 $$log; exit 1; fi; \
-	  grep -o 'No access point for [^ ]*' $$log | awk '{print $$NF}' >> $(FLOW_DIR)/7_eco_blocked.txt || true; \
-	  sed -n 's/.*DRT-9911.*fixed wires: //p' $$log | tr ', ' '\n\n' | grep . >> $(FLOW_DIR)/7_eco_blocked.txt || true; \
-	  if ! grep -q 'DRT-9911' $$log && [ -f $(FLOW_DIR)/7_eco_places.txt ]; then \
+	  $(PNR_ROUTE_LOG) blocked $$log >> $(FLOW_DIR)/7_eco_blocked.txt; \
+	  if ! $(PNR_ROUTE_LOG) walled $$log && [ -f $(FLOW_DIR)/7_eco_places.txt ]; then \
 	    cat $(FLOW_DIR)/7_eco_places.txt >> $(FLOW_DIR)/7_eco_crowded.txt; fi; \
 	  rm -f $(FLOW_DIR)/7_eco_places.txt; \
 	  listed=$$(cat $(FLOW_DIR)/7_eco_blocked.txt $(FLOW_DIR)/7_eco_conflicts.txt $(FLOW_DIR)/7_eco_crowded.txt | sort -u | wc -l); \

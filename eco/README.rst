@@ -40,7 +40,7 @@ database.
        placement, repair, global routes), the start check, the [frozen] table
        and the picture
      - ``make eco``, ``make eco-start-check``, ``make eco-frozen-table``
-   * - eco1_route.tcl
+   * - eco_route.tcl
      - detailed routes of the touched nets in a session from the DEF in which
        every other net is special, its wires fixed shapes; a pass that finds
        a new pin shut in ends, and the next frees the nets beside it

@@ -305,7 +305,7 @@ puts "eco: $added cells added, [llength $removed] removed, $resized resized, $di
 
 # HAND-OFF TO ROUTING
 # The detailed router also rewires nets near a change, so the touched nets are
-# routed in a session of their own (eco1_route.tcl), from this layout, in which
+# routed in a session of their own (eco_route.tcl), from this layout, in which
 # every other net's wires are fixed shapes. Their global routes go with them.
 write_guides $out/7_eco.guide
 write_db $out/7_eco_unrouted.odb

@@ -16,7 +16,7 @@ GRT_INPUTS := flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/cts.stamp
 ROUTE_INPUTS := flow/route.tcl $(BACKEND_COMMON) $(FLOW_DIR)/grt.stamp
 FINISH_INPUTS := flow/finish.tcl $(BACKEND_COMMON) $(FLOW_DIR)/route.stamp
 ECO_INPUTS := eco/eco1.tcl $(BACKEND_COMMON) $(ECO_SDC_FILES) $(ECO_PATCH) $(FLOW_DIR)/finish.stamp
-ECO_ROUTE_INPUTS := eco/eco1_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/eco.stamp
+ECO_ROUTE_INPUTS := eco/eco_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/eco.stamp
 ECO_FINISH_INPUTS := eco/eco1_finish.tcl $(PNR_ROUTED_REPAIR) scripts/eco_splice.py $(BACKEND_COMMON) $(ECO_SDC_FILES) \
   $(FLOW_DIR)/eco_route.stamp
 
@@ -63,26 +63,31 @@ $(FLOW_DIR)/7_eco_unrouted.def $(FLOW_DIR)/7_eco.guide $(FLOW_DIR)/7_eco_reroute
 # wires, or leaves violations, ends with status 3. The pin, the fixed nets in
 # the violations and the places of the violations are listed, and the next
 # pass routes again too the fixed nets beside the pin, those nets, and the
-# fixed nets near those places.
+# fixed nets near those places. $(call eco_route_passes,stem) runs the passes
+# on the stage's files build/flow/stem_*.
 ECO_ROUTE_PASSES := 12
-$(FLOW_DIR)/7_eco_routed.def: $(FLOW_DIR)/eco_route.stamp | $(FLOW_DIR)/7_eco_unrouted.def
-	rm -f $(FLOW_DIR)/7_eco_blocked.txt $(FLOW_DIR)/7_eco_conflicts.txt $(FLOW_DIR)/7_eco_crowded.txt \
-	  $(FLOW_DIR)/7_eco_places.txt $(FLOW_DIR)/logs/7_eco_route_*.log $@
-	touch $(FLOW_DIR)/7_eco_blocked.txt $(FLOW_DIR)/7_eco_conflicts.txt $(FLOW_DIR)/7_eco_crowded.txt
+define eco_route_passes
+	rm -f $(FLOW_DIR)/$(1)_blocked.txt $(FLOW_DIR)/$(1)_conflicts.txt $(FLOW_DIR)/$(1)_crowded.txt \
+	  $(FLOW_DIR)/$(1)_places.txt $(FLOW_DIR)/logs/$(1)_route_*.log $@
+	touch $(FLOW_DIR)/$(1)_blocked.txt $(FLOW_DIR)/$(1)_conflicts.txt $(FLOW_DIR)/$(1)_crowded.txt
 	for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
-	  log=$(FLOW_DIR)/logs/7_eco_route_$$pass.log; status=0; \
-	  $(BACKEND_ENV) $(PNR) eco/eco1_route.tcl > $$log 2>&1 || status=$$?; \
+	  log=$(FLOW_DIR)/logs/$(1)_route_$$pass.log; status=0; \
+	  $(BACKEND_ENV) ECO_STEM=$(1) $(PNR) eco/eco_route.tcl > $$log 2>&1 || status=$$?; \
 	  grep '^eco route:' $$log || true; \
 	  if [ $$status = 0 ]; then exit 0; fi; \
 	  if [ $$status != 3 ]; then tail -20 $$log; exit 1; fi; \
-	  $(PNR_ROUTE_LOG) blocked $$log >> $(FLOW_DIR)/7_eco_blocked.txt; \
-	  if ! $(PNR_ROUTE_LOG) walled $$log && [ -f $(FLOW_DIR)/7_eco_places.txt ]; then \
-	    cat $(FLOW_DIR)/7_eco_places.txt >> $(FLOW_DIR)/7_eco_crowded.txt; fi; \
-	  rm -f $(FLOW_DIR)/7_eco_places.txt; \
-	  listed=$$(cat $(FLOW_DIR)/7_eco_blocked.txt $(FLOW_DIR)/7_eco_conflicts.txt $(FLOW_DIR)/7_eco_crowded.txt | sort -u | wc -l); \
+	  $(PNR_ROUTE_LOG) blocked $$log >> $(FLOW_DIR)/$(1)_blocked.txt; \
+	  if ! $(PNR_ROUTE_LOG) walled $$log && [ -f $(FLOW_DIR)/$(1)_places.txt ]; then \
+	    cat $(FLOW_DIR)/$(1)_places.txt >> $(FLOW_DIR)/$(1)_crowded.txt; fi; \
+	  rm -f $(FLOW_DIR)/$(1)_places.txt; \
+	  listed=$$(cat $(FLOW_DIR)/$(1)_blocked.txt $(FLOW_DIR)/$(1)_conflicts.txt $(FLOW_DIR)/$(1)_crowded.txt | sort -u | wc -l); \
 	  if [ "$$listed" = "$${before:-0}" ]; then echo "eco route: pass $$pass freed nothing more"; exit 1; fi; \
 	  before=$$listed; \
 	done; echo "eco route: pins still shut in after $(ECO_ROUTE_PASSES) passes"; exit 1
+endef
+
+$(FLOW_DIR)/7_eco_routed.def: $(FLOW_DIR)/eco_route.stamp | $(FLOW_DIR)/7_eco_unrouted.def
+	$(call eco_route_passes,7_eco)
 
 $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def $(FLOW_DIR)/eco.v $(FLOW_DIR)/eco.spef &: $(FLOW_DIR)/eco_finish.stamp \
   | $(FLOW_DIR)/7_eco_routed.def

@@ -20,7 +20,9 @@ Functional patch
    eco_cones: 41067 nets of the new netlist proved equal to layout nets in 42457 queries
    eco_cones: 507 endpoints differ in patterns, 275 more in proofs
    eco_cones: 12474 endpoints, 782 changed; 3004 cells copied, 245 inverters, 2959 cells removed, 10029 nets touched
-   eqcheck: Verdict: EQUIVALENT (exit 0)
+
+The equivalence checker found the edited netlist equivalent to the new
+netlist and exited with code 0.
 
 The 782 changed endpoints are exactly those that the RTL change reaches:
 the next state of ``in_flight``, ``done`` and ``pending`` of all 256 slots,
@@ -40,13 +42,12 @@ ECO stage
    eco: 3249 cells from the patch
    eco: 28 inputs moved to a nearer member of their buffer tree
    eco: 3994 cells added, 2959 removed, 0 resized, 0 moved, 7817 nets to route again
-   [INFO DRT-0199]   Number of violations = 0.
-   [INFO ANT-0002] Found 0 net violations.
 
 Repair added 871 buffers, removed 126 of its own, and made 2,828 size and
 Vt changes, all on new cells; no cell of 1.0 was sized or moved. Detailed routing of the 7,817
-touched nets went from 677 violations to none in four passes. The stage
-took 5 minutes 41 seconds at 8 threads.
+touched nets went from 677 violations to none in four passes, and the
+antenna check found 0 net violations. The stage took 5 minutes 41 seconds
+at 8 threads.
 
 .. image:: ../doc/images/eco1.png
    :width: 480
@@ -69,13 +70,15 @@ What failed on the way
   netlist was wrong. Only pairs that are proved now stand for one another,
   in the order of the new netlist (SAT sweeping).
 - The first sweep of dead cells ignored the patch's own loads, and the
-  equivalence check refused the netlist (``candidate-undriven-net``).
-- The port buffers of the layout are dont_touch (``ODB-0370`` on the first
-  rewire), so the edit frees and restores them.
+  equivalence check refused the netlist because a net of the candidate
+  had no driver.
+- The port buffers of the layout are dont_touch, and the layout database
+  refused the first rewire on that account, so the edit frees and restores
+  them.
 - With synthesis's buffer trees matched to one net of the layout, 539 new
   loads hung on one ``INVx1``: global routing stopped with an overflow of
-  44,820 (``GRT-0232``), and setup at the global routes was -3,974 ps. The
-  new netlist's buffers are now copied, and each new cell reads the member
+  44,820, and setup at the global routes was -3,974 ps. The new netlist's
+  buffers are now copied, and each new cell reads the member
   of a layout buffer tree whose driver is nearest. The overflow fell to
   1,273 and was routed away; setup was -2,058 ps before repair and +10.7 ps
   after it, at the global routes.

@@ -1,5 +1,5 @@
 eco1-layout2: ECO 1 with the port gate on rst_n, touched nets routed alone
-=========================================================================
+==========================================================================
 
 The second layout of ECO 1, built by ``make signoff`` in the main tree from
 commit ``49c16c0`` (sign-off run eco1-signoff2 follows it). Two things
@@ -45,8 +45,6 @@ ECO stage
    ...
    eco route: 64147 nets held as 1201825 fixed shapes, 7477 touched nets and 646 nets beside 50 shut-in pins, in 169 conflicts or in 423 crowded places to route
    eco_splice: 8123 of 72396 nets take the routed wiring, 0 components added in routing
-   [INFO RCX-0910] Routed: setup slack -15.241, total -114.653, hold slack 5.842, pins at or over limits 0.
-   [INFO RCX-0911] Round 1 kept: setup slack 6.103, total 0.000, hold slack 5.850, pins at or over limits 0.
 
 Repair before routing inserted 210 buffers for slew and load, 602 for
 setup and 2 for hold, and resized 58 of the patch's cells, with a setup
@@ -60,7 +58,7 @@ margin of 60 ps. The routing session took six passes:
      - result
    * - 1
      - 7,477 touched
-     - 118 pins without an access point (``DRT-0073``)
+     - 118 pins without an access point
    * - 2
      - + 57 beside 21 shut-in pins
      - 38 pins without access
@@ -79,10 +77,15 @@ margin of 60 ps. The routing session took six passes:
 
 The finish stage's repair on the routed, extracted layout added 10
 buffers with every cell of 1.0 locked, and took the flow's setup slack from
--15.2 ps to +6.1 ps. Its antenna check found 0 violations. Sign-off counts
-3,851 cells added, 2,922 removed, 0 moved and 0 resized, and 11,389 nets
-rerouted (goal at most 12,536): the 7,477 touched nets, the 646 that the
-passes released, and nets whose pins changed with the removed cells.
+-15.2 ps to +6.1 ps. Its antenna check found 0 violations. On the routed
+layout the repair reported a setup slack of -15.241 ps (total -114.653 ps)
+and a hold slack of 5.842 ps, and after round 1, which it kept, 6.103 ps
+(total 0.000 ps) and 5.850 ps. No pin was at or over its limits in either.
+
+Sign-off counts 3,851 cells added, 2,922 removed, 0 moved and 0 resized,
+and 11,389 nets rerouted (goal at most 12,536): the 7,477 touched nets, the
+646 that the passes released, and nets whose pins changed with the removed
+cells.
 
 .. image:: ../doc/images/eco1.png
    :width: 480
@@ -91,9 +94,10 @@ What failed on the way
 ----------------------
 
 - With every untouched net held as fixed shapes, 118 new pins had no
-  access point: the held wires of neighbours shut them in. Each pass now
-  ends at ``DRT-0073``, and the next releases the nets whose M2 or V1
-  shapes lie within 0.054 µm of a shut-in pin.
+  access point because the held wires of neighbours shut them in. Each pass
+  now ends at the router's error for a pin without an access point, and the
+  next releases the nets whose M2 or V1 shapes lie within 0.054 µm of a
+  shut-in pin.
 - Once every pin had access, 1,769 violations were left, 169 of them with
   a fixed net among their sources, and after releasing those, 478 at 477
   places among the touched nets alone. The nets within 0.2 µm of those
@@ -153,9 +157,10 @@ setup margin. Hold at FF stays above +5 ps; its worst path is a scan path
 from a dispatch wrapper cell into dispatch buffer 2 (+6.4 ps in capture and
 external test, +8.2 ps at 1.0).
 
-The flow's timer on this layout (one laypnr session with both corners of
-func, the layout's SPEF) gives the delay from the fall of ``rst_n`` to each
-handshake output, against the bound left after each port's output budget:
+The flow's timer on this layout (one session of the layout tool with both
+corners of func, the layout's SPEF) gives the delay from the fall of
+``rst_n`` to each handshake output, against the bound left after each
+port's output budget:
 
 .. code-block:: text
 

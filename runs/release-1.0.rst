@@ -5,7 +5,7 @@ Both runs are of commit ``11c2c56``, in clean clones, and read the layout of
 backend-03. The clones rebuilt it from the committed scripts with ``make
 signoff``: the DEF and the netlist came out bit for bit those of backend-03,
 and the GDS differs only in the date fields of its headers. No layout change
-was made in this milestone, so hold at FF stays at +8.2 ps.
+was made for this release, so hold at FF stays at +8.2 ps.
 
 signoff-1.0
 -----------

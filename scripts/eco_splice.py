@@ -3,7 +3,7 @@
 
 The touched nets, and the few nets that the routing passes freed beside them,
 are routed in a scratch session in which every other net is special
-(eco/eco1_route.tcl). This script takes the patched layout's DEF, whose
+(eco/eco_route.tcl). This script takes the patched layout's DEF, whose
 touched nets have no wires and whose other nets keep their wires, and replaces
 each touched net's entry by the routed one of the scratch session's DEF. Its
 components come from the scratch session too, which may have added antenna

@@ -1,6 +1,7 @@
 set flow_dir [file normalize [file dirname [info script]]/../flow]
 source $flow_dir/settings.tcl
 set out $::env(FLOW_DIR)
+set stem $out/$::env(ECO_STEM)
 set_thread_count $::env(THREADS)
 
 # ROUTING OF THE TOUCHED NETS
@@ -9,16 +10,16 @@ set_thread_count $::env(THREADS)
 # turned into special wires of the same shapes, so that the detailed router
 # takes them as fixed and routes only the touched nets. The session writes a
 # DEF whose regular nets are the touched ones, and eco_splice.py puts their
-# wiring into the patched layout, whose other nets keep the wires of 1.0.
+# wiring into the patched layout, whose other nets keep their wires.
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-read_def $out/7_eco_unrouted.def
+read_def ${stem}_unrouted.def
 set block [ord::get_db_block]
 
 set touched [dict create]
-set listing [open $out/7_eco_rerouted.txt]
+set listing [open ${stem}_rerouted.txt]
 foreach name [split [string trim [read $listing]] \n] {
   dict set touched $name 1
 }
@@ -26,7 +27,7 @@ close $listing
 
 # PINS SHUT IN
 # Fixed wires can leave a new cell's pin without a way in. Each such pin found
-# by an earlier pass of this script is listed in 7_eco_blocked.txt, and every
+# by an earlier pass of this script is listed in the stage's blocked.txt, and every
 # net with wire or a via from the pin layer on the second layer within a
 # margin of the pin is routed again with the touched nets.
 set pin_layer [[ord::get_db_tech] findLayer M1]
@@ -35,8 +36,8 @@ set margin [expr {round(0.054 * [$block getDbUnitsPerMicron])}]
 set bin [expr {[$block getDbUnitsPerMicron]}]
 set blocked_bins [dict create]
 set blocked_pins 0
-if {[file exists $out/7_eco_blocked.txt]} {
-  set listing [open $out/7_eco_blocked.txt]
+if {[file exists ${stem}_blocked.txt]} {
+  set listing [open ${stem}_blocked.txt]
   foreach name [lsort -unique [split [string trim [read $listing]] \n]] {
     if {$name eq ""} {
       continue
@@ -76,10 +77,10 @@ if {[file exists $out/7_eco_blocked.txt]} {
 
 # FIXED WIRES IN VIOLATIONS
 # A net whose fixed wires took part in a violation that an earlier pass left
-# is listed in 7_eco_conflicts.txt and routed again with the touched nets.
+# is listed in the stage's conflicts.txt and routed again with the touched nets.
 set conflicts [dict create]
-if {[file exists $out/7_eco_conflicts.txt]} {
-  set listing [open $out/7_eco_conflicts.txt]
+if {[file exists ${stem}_conflicts.txt]} {
+  set listing [open ${stem}_conflicts.txt]
   foreach name [split [string trim [read $listing]] \n] {
     if {$name ne ""} {
       dict set conflicts $name 1
@@ -90,14 +91,14 @@ if {[file exists $out/7_eco_conflicts.txt]} {
 
 # CROWDED PLACES
 # Where an earlier pass left violations among routed nets alone, the router
-# lacked room there: each such place is listed in 7_eco_crowded.txt with its
+# lacked room there: each such place is listed in the stage's crowded.txt with its
 # layer, and the fixed nets with wire on that layer within a margin of it are
 # routed again too.
 set crowd_margin [expr {round(0.2 * [$block getDbUnitsPerMicron])}]
 set crowded_bins [dict create]
 set crowded 0
-if {[file exists $out/7_eco_crowded.txt]} {
-  set listing [open $out/7_eco_crowded.txt]
+if {[file exists ${stem}_crowded.txt]} {
+  set listing [open ${stem}_crowded.txt]
   foreach line [lsort -unique [split [string trim [read $listing]] \n]] {
     if {$line eq ""} {
       continue
@@ -250,7 +251,7 @@ puts "eco route: $held nets held as $boxes fixed shapes, $to_route touched nets 
 if {$to_route != [dict size $touched]} {
   error "eco route: [dict size $touched] touched nets listed, $to_route found"
 }
-set listing [open $out/7_eco_released.txt w]
+set listing [open ${stem}_released.txt w]
 puts $listing [join [lsort $released] \n]
 close $listing
 foreach name $released {
@@ -260,8 +261,8 @@ foreach name $released {
 # GLOBAL ROUTES
 # Those of the patch session, which routed the touched nets around the wires
 # of all others, for the touched nets only.
-set guides [open $out/7_eco.guide]
-set kept [open $out/7_eco_touched.guide w]
+set guides [open $stem.guide]
+set kept [open ${stem}_touched.guide w]
 set keep 0
 set guided 0
 while {[gets $guides line] >= 0} {
@@ -276,7 +277,7 @@ while {[gets $guides line] >= 0} {
 close $guides
 close $kept
 puts "eco route: global routes of $guided touched nets"
-read_guides $out/7_eco_touched.guide
+read_guides ${stem}_touched.guide
 if {$guided != [dict size $touched]} {
   error "eco route: [dict size $touched] nets to route, $guided with global routes"
 }
@@ -285,7 +286,7 @@ if {$guided != [dict size $touched]} {
 # pin without an access point. The make rule then runs the pass again with the
 # pins that the router named listed.
 lassign $signal_layers bottom_layer top_layer
-if {[catch {detailed_route -output_drc $out/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+if {[catch {detailed_route -output_drc ${stem}_drc.rpt -bottom_routing_layer $bottom_layer \
       -top_routing_layer $top_layer -verbose 1} message]} {
   if {[string match $::env(SHUT_IN_ERROR) $message]} {
     puts "eco route: pins shut in: $message"
@@ -320,7 +321,7 @@ proc violation_nets {report} {
   list $violations [dict keys $nets] $places
 }
 
-lassign [violation_nets $out/7_eco_drc.rpt] violations sources places
+lassign [violation_nets ${stem}_drc.rpt] violations sources places
 if {$violations > 0} {
   set fixed {}
   foreach name $sources {
@@ -329,15 +330,15 @@ if {$violations > 0} {
       lappend fixed $name
     }
   }
-  set listing [open $out/7_eco_conflicts.txt a]
+  set listing [open ${stem}_conflicts.txt a]
   foreach name $fixed {
     puts $listing $name
   }
   close $listing
-  # The places go to 7_eco_places.txt only where no fixed net takes part in a
+  # The places go to the stage's places.txt only where no fixed net takes part in a
   # violation; the make rule adds them to the crowded places if no pin was
   # walled in either, so that only the router's want of room counts.
-  set listing [open $out/7_eco_places.txt w]
+  set listing [open ${stem}_places.txt w]
   if {[llength $fixed] == 0} {
     foreach place $places {
       puts $listing $place
@@ -351,14 +352,14 @@ if {$violations > 0} {
   exit 3
 }
 
-set antennas [check_antennas -report_file $out/7_eco_antenna.rpt]
+set antennas [check_antennas -report_file ${stem}_antenna.rpt]
 if {$antennas > 0} {
   repair_antennas
-  detailed_route -output_drc $out/7_eco_drc.rpt -bottom_routing_layer $bottom_layer \
+  detailed_route -output_drc ${stem}_drc.rpt -bottom_routing_layer $bottom_layer \
     -top_routing_layer $top_layer -verbose 1
-  set antennas [check_antennas -report_file $out/7_eco_antenna.rpt]
+  set antennas [check_antennas -report_file ${stem}_antenna.rpt]
 }
-set report [open $out/7_eco_route.txt w]
+set report [open ${stem}_route.txt w]
 puts $report "held_nets $held"
 puts $report "held_shapes $boxes"
 puts $report "routed_nets $to_route"
@@ -366,4 +367,4 @@ puts $report "released_nets [llength $released]"
 puts $report "shut_in_pins $blocked_pins"
 puts $report "antenna_violations $antennas"
 close $report
-write_def $out/7_eco_routed.def
+write_def ${stem}_routed.def

@@ -80,3 +80,21 @@ eco2-start-check: $(FLOW_DIR)/eco.def flow/views.tcl
 	$(BACKEND_ENV) VIEW_DIR=$(ECO2_START_DIR)/views VIEW_WORK=$(ECO2_START_DIR)/work LAYOUT=$(FLOW_DIR)/eco.def \
 	  $(PNR) flow/views.tcl > $(ECO2_START_DIR)/views.log 2>&1 || { tail -20 $(ECO2_START_DIR)/views.log; exit 1; }
 	sha256sum -c eco/start_eco2.sha256
+
+# PICTURE OF THE CHANGE
+# The rewired cells and the nets routed again, highlighted over the region
+# that holds them.
+ECO2_CELLS := $(FLOW_DIR)/eco2_cells.txt
+
+$(ECO2_CELLS): $(ECO2_PATCH)
+	python3 -c 'import json, sys; print("\n".join(sorted({pin["cell"] for pin in json.load(open(sys.argv[1]))["pins_rewired"]})))' \
+	  $(ECO2_DIR)/patch/report.json > $@
+
+.PHONY: eco2-picture
+eco2-picture: doc/images/eco2.png
+
+doc/images/eco2.png: $(FLOW_DIR)/eco2.def $(ECO2_CELLS) $(FLOW_DIR)/8_eco2_rerouted.txt scripts/eco_image.tcl
+	mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO2_CELLS) NETS=$(FLOW_DIR)/8_eco2_rerouted.txt \
+	  IMAGE=$(FLOW_DIR)/eco2_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) $(OPENROAD) -gui -exit scripts/eco_image.tcl
+	convert $(FLOW_DIR)/eco2_full.png -colors 32 $@

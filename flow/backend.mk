@@ -105,7 +105,7 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def scripts/gds_merge.py
 # SIGN-OFF LAYOUT
 # Sign-off reads the ECO's layout, the layout of 1.1. The links keep the date
 # of their source.
-SIGNOFF_SOURCE := eco
+SIGNOFF_SOURCE := $(RELEASE_LAYOUT)
 signoff-layout: $(FLOW_DIR)/signoff.def
 
 $(FLOW_DIR)/signoff.def $(FLOW_DIR)/signoff.gds &: $(FLOW_DIR)/$(SIGNOFF_SOURCE).def $(FLOW_DIR)/$(SIGNOFF_SOURCE).gds
@@ -121,16 +121,20 @@ signoff-timing: signoff-layout $(MACRO_LIBS)
 # Views of the layout that sign-off reads. The kit has one set of extraction
 # rules, so one SPEF serves every corner. Each mode's SDC is written with the
 # port budgets resolved against this tree, and each corner's timing model in
-# a session of its own. The abstract, the models and the SDCs are committed
-# under handoff/views by make handoff-views, and sign-off holds the committed
-# copies equal to the built ones.
+# a session of its own. The functional mode's session also writes the clock
+# table that the integration notes include. The abstract, the models, the
+# SDCs and the clock table are committed under handoff/views by make
+# handoff-views, and sign-off holds the committed copies equal to the built
+# ones. The layout and the constraints are named once here.
 VIEW_LAYOUT := $(FLOW_DIR)/signoff.def
+VIEW_SDC := $(RELEASE_SDC)
+VIEW_SDC_FILES := $(RELEASE_SDC_FILES)
 VIEW_WORK := $(FLOW_DIR)/view_work
 VIEW_CORNERS := slow typical fast
-VIEW_ENV = $(BACKEND_ENV) SDC=$(ECO_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) LAYOUT=$(VIEW_LAYOUT)
+VIEW_ENV = $(BACKEND_ENV) SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) LAYOUT=$(VIEW_LAYOUT)
 VIEW_HANDOFF_DIR := handoff/views
 VIEW_HANDOFF_FILES := $(VIEW_HANDOFF_DIR)/expander.lef $(VIEW_CORNERS:%=$(VIEW_HANDOFF_DIR)/expander_%.lib) \
-  $(MODES:%=$(VIEW_HANDOFF_DIR)/expander_%.sdc)
+  $(MODES:%=$(VIEW_HANDOFF_DIR)/expander_%.sdc) $(VIEW_HANDOFF_DIR)/expander_clocks.csv
 VIEW_FILES := $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.spef $(VIEW_HANDOFF_FILES:$(VIEW_HANDOFF_DIR)/%=$(VIEW_DIR)/%)
 
 .PHONY: handoff-views
@@ -141,7 +145,13 @@ $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef &: flo
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	$(VIEW_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views.log
 
-$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander.spef $(ECO_SDC_FILES)
+VIEW_SDC_INPUTS = flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander.spef $(VIEW_SDC_FILES)
+
+$(VIEW_DIR)/expander_func.sdc $(VIEW_DIR)/expander_clocks.csv &: $(VIEW_SDC_INPUTS)
+	mkdir -p $(VIEW_WORK)
+	$(VIEW_ENV) MODE=func $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_sdc_func.log
+
+$(VIEW_DIR)/expander_%.sdc: $(VIEW_SDC_INPUTS)
 	mkdir -p $(VIEW_WORK)
 	$(VIEW_ENV) MODE=$* $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_sdc_$*.log
 

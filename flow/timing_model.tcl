@@ -37,8 +37,10 @@ close $target
 read_sdc $model_sdc
 
 # MODEL
-# The writer leaves set_timing_derate out, so the model carries no on-chip
-# variation. Its tables come out the same with the derates or without.
+# The writer folds each input's setup and hold and each clock's pulse width
+# from paths inside the block with the SDC's derates, while the clock to
+# output, combinational and clock tree arcs come out without them. The top
+# derates those arcs as its own cells and leaves the checks as written.
 write_timing_model -library_name expander_$corner $work_dir/expander_$corner.lib
 
 # TABLE POINTS

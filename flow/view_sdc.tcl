@@ -32,8 +32,15 @@ write_sdc $work_dir/expander_$mode.sdc
 # The port budgets count from a register near the mean clock arrival, which
 # the constraints name as a reference pin. A top level sees only the block's
 # ports, so the arrival at that pin is folded into each budget instead, as
-# sign-off's timer takes it: the late arrival at SS for -max and the early
-# one at FF for -min, at inputs and outputs alike.
+# sign-off's timer takes it at inputs: the late arrival at SS for -max and
+# the early one at FF for -min. Outputs are shifted alike, although sign-off
+# captures them at the other side of the arrival, less its credit for the
+# shared clock path, so they read a little kinder here.
+#
+# A set_max_delay from an unclocked input to such outputs is shortened by the
+# same late arrival. Sign-off's timer takes the output delay off that bound
+# without the reference pin's latency, so the shifted output delay would
+# otherwise give the path the whole arrival as extra time.
 proc reference_arrival {pin clock corner side} {
   global arrivals
   if {![info exists arrivals($pin,$corner)]} {
@@ -94,9 +101,11 @@ close $source
 
 set order {}
 set groups [dict create]
+set references [dict create]
+set output_shifts [dict create]
 foreach line [split $text \n] {
   if {$line eq "" || [string match #* $line] || $line eq "current_design expander"} continue
-  if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> command value options port]} {
+  if {[regexp {^(set_input_delay|set_output_delay) (\S+) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> command value options ports]} {
     regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock
     set minimum [string match *-min* $options]
     set corner [expr {$minimum ? "fast" : "slow"}]
@@ -106,21 +115,40 @@ foreach line [split $text \n] {
       set shift [reference_arrival $pin $clock $corner $side]
       set value [expr {$input ? $value + $shift : $value - $shift}]
       set options [string map [list $match {}] $options]
+      dict set references $clock $pin
+      if {!$input && !$minimum} {
+        foreach port $ports {
+          dict set output_shifts $port $shift
+        }
+      }
     }
     regsub { -add_delay} $options {} options
     set key "$command [format %.1f $value] $options"
-  } elseif {[regexp {^(set_load|set_driving_cell) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> command options port]} {
+  } elseif {[regexp {^(set_load|set_driving_cell) (.*) \[get_ports \{([^\}]+)\}\]$} $line -> command options ports]} {
     regsub -- {-library \S+ } $options {} options
     set key "$command $options"
+  } elseif {[regexp {^set_max_delay (.*) -to (\[list .*\]|\[get_ports [^\]]*\]) (\S+)$} $line -> options to value]
+            && ![string match *-ignore_clock_latency* $options] && ![regexp {get_(pins|cells|clocks)} $to]} {
+    set ports [lmap {match name} [regexp -all -inline {\[get_ports \{([^\}]+)\}\]} $to] { set name }]
+    set shifts [lsort -unique [lmap port $ports {
+      if {![dict exists $output_shifts $port]} {
+        error "bound to $port, which has no output delay with a reference pin"
+      }
+      dict get $output_shifts $port
+    }]]
+    if {[llength $shifts] != 1} {
+      error "bound to ports of different reference pins: $line"
+    }
+    set key "set_max_delay [format %.1f [expr {$value - [lindex $shifts 0]}]] $options -to"
   } else {
     set key $line
-    set port {}
+    set ports {}
   }
   if {![dict exists $groups $key]} {
     lappend order $key
   }
-  if {$port ne ""} {
-    dict lappend groups $key $port
+  if {[llength $ports]} {
+    dict lappend groups $key {*}$ports
   } else {
     dict set groups $key {}
   }
@@ -142,3 +170,28 @@ foreach key $order {
   }
 }
 close $target
+
+# CLOCK TABLE
+# The functional mode's arrivals, which the integration notes quote: the
+# mean over the registers, and the early and late arrival at the reference
+# register that the port delays and bounds above fold in.
+if {$mode eq "func"} {
+  set target [open $view_dir/expander_clocks.csv w]
+  puts $target "Clock,Corner,Mean (ps),Early (ps),Late (ps),Reference register"
+  dict for {name corners} $means {
+    foreach corner {slow fast} {
+      set row [list $name [dict get {slow SS fast FF} $corner] [format %.1f [dict get $corners $corner]]]
+      if {[dict exists $references $name]} {
+        set pin [dict get $references $name]
+        foreach side {early late} {
+          lappend row [format %.1f [reference_arrival $pin $name $corner $side]]
+        }
+        lappend row [get_full_name [get_pins $pin]]
+      } else {
+        lappend row {} {} {}
+      }
+      puts $target [join $row ,]
+    }
+  }
+  close $target
+}

@@ -16,9 +16,10 @@ Hand-off views
 
 ``make views`` writes every view from the final layout into
 ``build/flow/views``, and ``make handoff-views`` copies the small ones into
-``handoff/views``, where they are committed. Each file names the target that
-wrote it on its first line, and sign-off checks that the committed copies
-equal the built ones. Two runs from an empty folder give identical files.
+``handoff/views``, where they are committed. Each file but the clock table,
+a plain CSV, names the target that wrote it on its first line, and sign-off
+checks that the committed copies equal the built ones. Two runs from an
+empty folder give identical files.
 
 .. list-table::
    :header-rows: 1
@@ -34,17 +35,24 @@ equal the built ones. Two runs from an empty folder give identical files.
        ``expander_fast.lib``
      - Timing models at SS (0.63 V, 100 C), TT and FF in the functional
        mode, each written in a session of its own: setup and hold of every
-       input, clock to output of every output (late and early groups), clock
-       tree delays, pin loads and limits. They carry no on-chip derate,
-       which the writer leaves out. Table points that linear interpolation
-       reproduces are dropped, so that no value moves by more than 0.5 ps.
+       input, clock to output of every output (late and early groups), a
+       combinational arc from ``rst_n`` to each of the six handshake
+       outputs, clock tree delays, pin loads and limits. Their delay arcs
+       carry no on-chip derate, and their checks carry the block's (see
+       On-chip variation). Table points that linear interpolation reproduces
+       are dropped, so that no value moves by more than 0.5 ps.
    * - ``expander_func.sdc``, ``expander_shift.sdc``,
        ``expander_capture.sdc``, ``expander_mbist.sdc``,
        ``expander_extest.sdc``
      - Constraints of each mode on the block's ports: clocks, port budgets,
-       loads, drivers, crossing bounds, derates and the mode's case
-       analysis. The only internal pins named are the two wrapper mode bits
-       of the TAP.
+       loads, drivers, crossing and reset bounds, derates and the mode's
+       case analysis. Inside the block they name only the two wrapper mode
+       bits of the TAP and, in func and mbist, the clear pins of the core
+       reset synchronizer.
+   * - ``expander_clocks.csv``
+     - Clock arrival at the block's registers at SS and FF in the
+       functional mode, written in the same session as
+       ``expander_func.sdc`` (see Clocks and resets).
    * - ``expander.v``, ``expander.spef`` (build folder only)
      - Routed netlist without taps and fillers, and its parasitics, for
        timing the block in place.
@@ -52,9 +60,20 @@ equal the built ones. Two runs from an empty folder give identical files.
 The block's port budgets count from the mean clock arrival at its port
 registers. A top that reads the models has no such register, so each SDC
 adds the arrival at the reference register to every port delay: the late
-arrival at SS for ``-max`` and the early one at FF for ``-min``. The SDC
-figures therefore count from the clock at the block's own clock pin, and can
-be applied at the instance pins as they stand.
+arrival at SS for ``-max`` and the early one at FF for ``-min``. The bound
+from ``rst_n`` to the handshake outputs in func and mbist is shortened by
+the same late arrival, because sign-off takes the output delays off that
+bound without the reference register's latency. The SDC figures therefore
+count from the clock at the block's own clock pin, and can be applied at the
+instance pins as they stand.
+
+Applied so to the routed netlist of 1.1 in func (run eco2-reset-bounds), the
+views give the block's own slack on the reset paths exactly, and at the
+inputs within 0.3 ps (setup at SS, hold at FF). The outputs read 25.3 ps
+more setup slack at SS and 13.3 to 18.0 ps more hold slack at FF than the
+block's own timing, which captures an output at the reference register's
+early arrival at SS (late at FF), less a credit for the clock path that it
+shares with the launching register. A view cannot carry that credit.
 
 Floorplan and pins
 ------------------
@@ -159,35 +178,45 @@ Clocks and resets
      - unchanged
 
 The chip's reset controller must assert each instance's ``rst_n`` within
-250 ps after a rising ``clk`` edge at the block's pins, for example from a
-register on ``clk``, and can release it at any time. The block forces
+250 ps (0.2 core periods) after the mean clock arrival at the block's port
+registers, the instant from which every port budget counts, and can release
+it at any time. A reset register on ``clk`` whose tree is balanced with the
+block's registers is clocked at about that instant, so its clock to output
+and the wire to the pin must fit in the 250 ps. The block forces
 ``launch_ready``, ``release_valid`` and ``dispatchK_valid`` low as
 ``rst_n`` falls, through a gate at each port, within bounds of 340 ps
 (``launch_ready``) to 465 ps (``dispatchK_valid``) after
 ``rst_n`` at the pins (329 to 412 ps at SS on the 1.1 layout). With the
-ports' output budgets, they reach the neighbours in time for the next edge
-at every corner, so no transfer meets the reset (interface, Resets).
+ports' output budgets, which count from the same arrival, they reach the
+neighbours in time for the next edge at every corner, so no transfer meets
+the reset (interface, Resets).
+
+At the top these are single-cycle paths on ``clk``: from the reset register
+through each instance's ``rst_n`` and the models' combinational arcs to the
+handshake outputs, and on into the neighbours' registers. The top must time
+the fall of ``rst_n`` on them like any other register path, setup and hold,
+and must never false-path or multicycle its reset nets to the instances.
+Timed that way, the top checks the 250 ps rule itself. A reset net under a
+false path loses the check without a warning, because the models hold these
+paths as ordinary arcs. Counted from the ``clk`` pin, as the views count,
+the rule gives ``rst_n`` 250 ps after the late SS arrival at the reference
+register in the table below, and the views bound ``rst_n`` to the outputs by
+0.8 core periods less that arrival.
 
 ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
 functional operation and in memory BIST. The chip's clock trees must meet the
 instances' clock pins with the insertion below in mind, which the timing
-models already contain.
+models already contain. The table is ``handoff/views/expander_clocks.csv``,
+which ``make views`` writes in the session of the functional SDC, and it
+names the clocks as the SDC does (``core_clk`` on ``clk``, ``tap_clk`` on
+``tap_tck``). The mean is taken over the block's registers. Early and late
+are the arrivals at the reference register from which the port budgets
+count, with the block's derates. The views fold the late SS arrival into
+every ``-max`` port delay and the early FF arrival into every ``-min``.
 
-.. list-table:: Mean clock arrival at the block's registers, from its clock pin
+.. csv-table:: Clock arrival at the block's registers, from its clock pin
+   :file: ../handoff/views/expander_clocks.csv
    :header-rows: 1
-
-   * - Clock
-     - SS
-     - FF
-   * - ``clk``
-     - 302.6 ps
-     - 168.6 ps
-   * - ``apb_clk``
-     - 133.0 ps
-     - 72.0 ps
-   * - ``tap_tck``
-     - 99.1 ps
-     - 53.6 ps
 
 The TAP can be reset with ``tap_tck`` stopped. The core wrapper is in
 functional mode while ``tap_trst_n`` is low, so a held TAP reset never cuts
@@ -216,7 +245,9 @@ Neighbours and port timing
   the south side, in array order from west to east. APB, TAP and scan come
   from the west.
 - Every port is driven from or captured into a register of the block behind
-  its wrapper cell. The budgets of the specification hold at the pins
+  its wrapper cell, except for the paths from ``rst_n`` through the port
+  gates to the handshake outputs, which pass no register of the block
+  (Clocks and resets). The budgets of the specification hold at the pins
   (launch 625 ps, retire 680 ps, dispatch 500 ps, release 560 ps, APB 4.0 ns,
   TAP 8.0 ns of outside delay), measured against the mean clock arrival at
   the block's port registers.
@@ -224,17 +255,43 @@ Neighbours and port timing
   the input cells capture the neighbours' outputs, so each instance's links
   to its scheduler and arrays are tested without its core.
 
+On-chip variation
+-----------------
+
+Sign-off times the block with derates of 0.95 early and 1.05 late on every
+cell and net, and 0.90 and 1.10 on the SRAMs, which have a typical view
+only. The models are written from the functional SDC, which carries these
+derates, but the model writer applies them only where it folds paths inside
+the block into a check:
+
+- the setup and hold checks of the inputs and the minimum pulse widths of
+  the clocks contain the derates of the inner data and clock paths;
+- the clock to output arcs, the combinational arcs from ``rst_n`` and the
+  clock tree arcs carry no derate.
+
+We wrote the SS model of the 1.1 layout twice in one session, with the
+derates and without, and the same for the 1.0 layout in the other order
+(run eco2-reset-bounds). Every delay arc came out equal. With the derates,
+the setup and hold checks were 5.8 to 49.6 ps larger and the pulse widths
+7.9 to 38.0 ps.
+
+The top must therefore derate the models' delay arcs as it derates its own
+cells, at least 0.95 early and 1.05 late (``set_timing_derate`` without
+``-cell_check``, so that cell and net delays are derated), and must not
+derate the models' checks again. No port arc passes through an SRAM, so the
+SRAMs' 10 % is not needed at the top. The clock arrivals that the views fold
+into their port delays are taken from a derated session, so they need no
+derate either.
+
 We read the views back at a top of two instances and compared each port
 group's worst slack with the flat sign-off (run views-01-readback). This was
 done on the views of the 1.0 layout (backend-03) and not repeated on the
-views of 1.1. The models carry no on-chip derate, so the chip should time
-them with its own derates, as it does every cell. With the derates of the
-block's SDC (0.95 early, 1.05 late) kept at the top, no group is more than
-9.4 ps optimistic, setup at SS or hold at FF. Setup at the output groups then
-reads 27 to 32 ps pessimistic, and hold at the launch inputs 27 ps
-pessimistic. Without the derates, hold at ``launch_ready`` reads 15.0 ps
-optimistic. We ask the chip to keep 10 ps of setup margin at the block's
-inputs when it times with the models.
+views of 1.1. With the derates of the block's SDC kept at the top on the
+delay arcs, no group is more than 9.4 ps optimistic, setup at SS or hold at
+FF. Setup at the output groups then reads 27 to 32 ps pessimistic, and hold
+at the launch inputs 27 ps pessimistic. Without the derates, hold at
+``launch_ready`` reads 15.0 ps optimistic. We ask the chip to keep 10 ps of
+setup margin at the block's inputs when it times with the models.
 
 Rules the chip must keep
 ------------------------
@@ -247,6 +304,9 @@ Rules the chip must keep
   that pulse must reset the arrays as well.
 - ``scan_en`` and ``scan_mode`` are held low in functional operation and in
   memory BIST.
+- From version 1.2 on, ``rst_n`` is held high in wrapper external test,
+  except in the reset pattern of the production test notes, because a low
+  ``rst_n`` holds the handshake outputs low at the ports in every mode.
 - ``tap_trst_n`` is asserted at power-up, because the wrapper mode and the
   BIST start level are known only after it.
 
@@ -341,9 +401,10 @@ SRAM timing views
 The kit gives the two SRAMs (``fakeram_256x128`` and ``fakeregfile_64x64``)
 one typical view each. Sign-off uses it at SS and FF alike, with a 10 % early
 and late derate on the macros, and the timing models use the same view at
-every corner. Every port is registered behind its wrapper cell, so no port arc of the
-models passes through a macro. What rests on the typical views, and is
-therefore an estimate, is:
+every corner. No port arc of the models passes through a macro, because every
+port is registered behind its wrapper cell and the arcs from ``rst_n`` pass
+only the port gates. What rests on the typical views, and is therefore an
+estimate, is:
 
 - the block's internal setup and hold slack on paths to and from the macros,
   and the minimum period that the models give ``clk`` (1,236 ps at SS),

@@ -35,6 +35,10 @@ applied.
    * - ``wrapper_intest.svf``, ``wrapper_extest.svf``,
        ``wrapper_functional.svf``
      - TAP sequences that set the wrapper mode
+   * - ``wrapper_extest_reset.svf``, ``wrapper_extest_reset_load.csv``,
+       ``wrapper_extest_reset_outputs.csv``
+     - reset pattern of external test: TAP sequence, chain load, and the
+       output values at the capture
    * - ``bist.svf``
      - TAP sequence that runs BIST on all 13 macros and checks the result
    * - ``bist_apb.csv``
@@ -266,10 +270,105 @@ place of ``wrapper_intest.svf``:
    capture pulse. The input cells take the ports.
 3. Shift out with ``scan_en`` at 1 and compare the input cells.
 
+From version 1.2 on, ``rst_n`` must be high through the load and the
+capture of every external test pattern except the reset pattern below. The
+scan protocol lets ``rst_n`` take pattern values at the capture, but in
+external test a low ``rst_n`` pulls the handshake outputs low at the ports
+whatever their cells hold.
+
 ``scan_en`` is not held by the external test constraints, since it changes
 between load and capture. The wrapper cells run on copies of ``clk`` and
 ``apb_clk`` that are gated on in a wrapper test mode or while ``scan_en`` is
 high. In functional mode with ``scan_en`` low they are stopped.
+
+Reset pattern of external test
+------------------------------
+
+``launch_ready``, ``release_valid`` and ``dispatch0_valid`` to
+``dispatch3_valid`` pass an AND gate on ``rst_n`` at the port, behind their
+output cells, so that they fall in the cycle in which ``rst_n`` falls. In
+1.1 the gate took ``rst_n | wrapper_extest``, which held it open in external
+test, and no pattern could see a stuck-at-1 on its ``rst_n`` leg. That fault
+would leave the six outputs open while the core is in reset, and a
+neighbour could take a transfer from a core that has dropped its state. In
+1.2 the gate takes ``rst_n`` alone in every mode, and one pattern checks
+it.
+
+The reset pattern loads every one of the 616 output cells with 1 and every
+other flop of the chains with 0, with ``rst_n`` low throughout. The six
+handshake outputs must then read 0 at the capture and the other 610
+outputs their loaded 1. The SVF cannot drive ``rst_n``, so the tester holds
+it, as the file's first comment lines also say. The core flops have
+synchronous resets and the wrapper cells none, so the chains shift with
+``rst_n`` low.
+
+1. Hold ``rst_n`` low from before the TAP reset until after the capture.
+   Keep ``apb_rst_n``, ``scan_mode`` and ``scan_en`` high, and ``clk`` and
+   ``apb_clk`` on one tester clock as in the scan protocol.
+2. Apply ``wrapper_extest_reset.svf``. It resets the TAP, loads
+   WRAPPER_EXTEST (``1001``) and compares 5 TDO bits, like
+   ``wrapper_extest.svf``.
+3. Shift in the 414 bits of each chain from the ``bits`` column of
+   ``wrapper_extest_reset_load.csv``, first character first. The bits
+   already include the complement where the path to a cell inverts.
+4. Set ``scan_en`` to 0 and give one capture pulse. The neighbours' input
+   cells take the outputs at its rising edge, and they must match the
+   ``at_capture`` column of ``wrapper_extest_reset_outputs.csv``.
+5. Unload the neighbours' input cells and compare. The block's own input
+   cells take whatever the neighbours drive, and they are not compared.
+
+.. list-table:: Handshake outputs at the capture
+   :header-rows: 1
+
+   * - Port
+     - Cell loaded
+     - At the capture, ``rst_n`` low
+   * - ``launch_ready``
+     - 1
+     - 0
+   * - ``release_valid``
+     - 1
+     - 0
+   * - ``dispatch0_valid`` to ``dispatch3_valid``
+     - 1
+     - 0
+   * - every other output port
+     - 1
+     - 1
+
+``rst_n`` does not change during the pattern, so the pattern checks the
+gate's logic and not its delay. The bound from ``rst_n`` to the six outputs
+is timed by sign-off in the ``func`` and ``mbist`` modes. The pattern fails
+on 1.1 by design, because the OR holds the gate open there.
+
+``make check-svf`` plays the pattern on the check netlist with ``rst_n``
+low from power-up. After the SVF it loads the chains from the two CSV files
+of the hand-off and compares all 616 outputs where the capture edge would
+rise. It then releases ``rst_n`` with the clocks stopped and requires every
+output to show its loaded cell, so that a pattern whose load went wrong
+cannot pass. ``make check-svf-reset-bad`` ties the ``rst_n`` pin of each
+gate in a copy of the check netlist to the level that a high ``rst_n`` gives
+it, and the pattern must then fail on exactly the six outputs. It must also
+fail when the load leaves the six handshake cells at 0, and when the outputs
+file is missing.
+
+.. list-table:: Reset pattern in ``make check-svf`` (run eco2-extest-pattern)
+   :header-rows: 1
+
+   * - Netlist
+     - Outputs wrong at the capture
+     - Verdict
+   * - routed netlist of 1.1
+     - 6 of 616 (the six read 1)
+     - fail, as it must
+   * - 1.1 with the gate's ``wrapper_extest`` leg tied low, as in 1.2
+     - 0 of 616
+     - pass
+   * - the same with the ``rst_n`` leg tied high
+     - 6 of 616
+     - fail, as it must
+
+The routed netlist of 1.2 has not been played yet.
 
 Memory BIST
 -----------
@@ -365,13 +464,18 @@ the SRAM simulation models.
      - all 616 output cells drive their ports after a load, and all 233
        input cells capture their ports
    * - ``make check-svf``
-     - the four SVF files of the hand-off play on the netlist with no TDO
-       mismatch
+     - the four SVF files of 1.1 play on the netlist with no TDO mismatch
+       (the reset pattern belongs to 1.2 and fails on 1.1 by design)
    * - ``make check-svf-bad``
      - fails as it must on three copies: ``bist.svf`` expecting a fail
        status after a good run, a wrapper sequence with its TDO
        expectations removed, and one with a statement that the converter
        does not support
+   * - ``make check-svf-reset-bad``
+     - the reset pattern fails as it must on a copy of the netlist of 1.1
+       with the ``rst_n`` leg of the port gate tied high, with the six
+       handshake cells loaded 0, and without a simulation when its outputs
+       file is missing
    * - ``make test-handoff``
      - writes the files above, stops when the TAP instruction map differs
        from the RTL, and fails without a routed layout

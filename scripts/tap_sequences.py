@@ -173,13 +173,24 @@ def wrapper_steps(tap, name):
     ]
 
 
+# The reset pattern of external test sets the same mode. Its header names
+# the files of the scan load and of the port values at the capture.
+RESET_PATTERN = "wrapper_extest_reset"
+RESET_PATTERN_NOTES = (
+    "rst_n is held low from before TRST ON until after the capture, because the SVF cannot drive it.",
+    "apb_rst_n, scan_mode and scan_en are high, as in every external test load.",
+    f"After this file the chains are loaded from {RESET_PATTERN}_load.csv, scan_en is set low,",
+    f"and the outputs at the capture edge are compared with {RESET_PATTERN}_outputs.csv.",
+)
+
+
 # SVF
 def hex_field(value, length):
     return f"{value:0{(length + 3) // 4}X}"
 
 
-def write_svf(path, target, steps):
-    lines = [f"! make {target}",
+def write_svf(path, target, steps, notes=()):
+    lines = [f"! make {target}"] + [f"! {note}" for note in notes] + [
              f"FREQUENCY {TCK_HZ:.2E} HZ;",
              "HIR 0;", "TIR 0;", "HDR 0;", "TDR 0;",
              "ENDIR IDLE;", "ENDDR IDLE;"]
@@ -303,6 +314,8 @@ def main():
         write_svf(os.path.join(args.svf, "bist.svf"), args.target, bist_steps(tap, timing, None))
         for name in ("WRAPPER_INTEST", "WRAPPER_EXTEST", "WRAPPER_FUNCTIONAL"):
             write_svf(os.path.join(args.svf, f"{name.lower()}.svf"), args.target, wrapper_steps(tap, name))
+        write_svf(os.path.join(args.svf, f"{RESET_PATTERN}.svf"), args.target, wrapper_steps(tap, "WRAPPER_EXTEST"),
+                  RESET_PATTERN_NOTES)
         write_apb_reads(os.path.join(args.svf, "bist_apb.csv"), args.target)
     if args.vectors:
         vector_timing = bist_timing(args.wait_tck)

@@ -1,13 +1,13 @@
 # INPUTS
-# The checks read the layout that sign-off reads (the ECO's, else the
+# The checks read the layout that sign-off reads (the latest ECO's, else the
 # finished one) once it exists, else the placed one. Layout files are read as
 # they are and never rebuilt from here.
 FLOW_DIR ?= build/flow
 CHECK_DIR := build/checks
-CHECK_LAYOUT := $(if $(wildcard $(FLOW_DIR)/eco.def),eco,$(if $(wildcard $(FLOW_DIR)/final.def),final,3_place))
-# The RTL of 1.1: the patched copies.
-CHECK_RTL_FILES ?= $(ECO_RTL_FILES)
-CHECK_PACKAGE ?= $(ECO_DIR)/rtl/expander_pkg.sv
+CHECK_LAYOUT := $(if $(wildcard $(FLOW_DIR)/$(RELEASE_LAYOUT).def),$(RELEASE_LAYOUT),$(if $(wildcard $(FLOW_DIR)/eco.def),eco,$(if $(wildcard $(FLOW_DIR)/final.def),final,3_place)))
+# The RTL of the release: the patched copies.
+CHECK_RTL_FILES ?= $(RELEASE_RTL_FILES)
+CHECK_PACKAGE ?= $(RELEASE_DIR)/rtl/expander_pkg.sv
 CHECK_DEF ?= $(FLOW_DIR)/$(CHECK_LAYOUT).def
 CHECK_NETLIST ?= $(if $(wildcard $(FLOW_DIR)/$(CHECK_LAYOUT).v),$(FLOW_DIR)/$(CHECK_LAYOUT).v,$(CHECK_DIR)/netlist/$(CHECK_LAYOUT).v)
 CHECK_CHAINS ?= $(CHECK_DIR)/scan_chains.json
@@ -29,7 +29,7 @@ SLVT_LIMIT_PCT := 28
 checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest check-svf \
   check-floorplan-routed checks-bad
 checks-bad: check-vt-mix-bad check-scan-shift-bad check-reset-unknown-bad check-bist-bad check-extest-bad \
-  check-svf-bad check-floorplan-bad test-handoff-bad
+  check-svf-bad check-svf-reset-bad check-floorplan-bad test-handoff-bad
 
 # A bad-input run passes when its check fails with the check's own verdict,
 # not when the run cannot start. $(call expect_failure,log,verdict)

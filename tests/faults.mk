@@ -32,3 +32,28 @@ fault-pin-edge:
 .PHONY: fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode fault-eco1-release-order
 fault-eco1-clear-at-read fault-eco1-outputs-open fault-eco1-idcode fault-eco1-release-order: fault-eco1-%: $(ECO_RTL_FILES)
 	patch -p1 -d $(ECO_DIR) < tests/cases/faults/eco1_$(subst -,_,$*).patch
+
+# ECO 2 UNDONE
+# External test opens the port gates again in the patched RTL copy of 1.2,
+# and the bench case extest_reset must fail.
+.PHONY: fault-eco2-extest-open
+fault-eco2-extest-open: $(ECO2_RTL_FILES)
+	patch -p1 -d $(ECO2_DIR) < tests/cases/faults/eco2_extest_open.patch
+
+# The port gates of the check netlist see rst_n stuck at 1, as the OR of 1.1
+# left them in external test, and the reset pattern of the SVF check must
+# fail.
+.PHONY: fault-eco2-port-gate
+fault-eco2-port-gate:
+	python3 tests/gate/mutate.py tie-port-gate --netlist $(CHECK_NETLIST) --kit $(CELL_MODEL_DIR) \
+	  --reset rst_n --ports $(SVF_HANDSHAKE_OUTPUTS) --output $(CHECK_NETLIST)
+
+# ECO 1 UNDONE ON 1.2
+# The faults of ECO 1 in the copy of 1.2 that its bench reads. The outputs
+# fault takes both gates out, as on 1.1; its lines differ there by ECO 2.
+.PHONY: fault-eco2-undo-clear-at-read fault-eco2-undo-idcode fault-eco2-undo-release-order fault-eco2-undo-outputs-open
+fault-eco2-undo-clear-at-read fault-eco2-undo-idcode fault-eco2-undo-release-order: fault-eco2-undo-%: $(ECO2_RTL_FILES)
+	patch -p1 -d $(ECO2_DIR) < tests/cases/faults/eco1_$(subst -,_,$*).patch
+
+fault-eco2-undo-outputs-open: $(ECO2_RTL_FILES)
+	patch -p1 -d $(ECO2_DIR) < tests/cases/faults/eco2_outputs_open.patch

@@ -1,6 +1,6 @@
 # INPUTS
 # The hand-off is written from the layout that sign-off reads, with the RTL
-# package and constraints of 1.1. It never starts the flow.
+# package and constraints of the release. It never starts the flow.
 HANDOFF_LAYOUT = $(FLOW_DIR)/$(SIGNOFF_SOURCE)
 HANDOFF_DIR := build/handoff/test
 HANDOFF_COMMITTED := handoff/test
@@ -8,7 +8,8 @@ HANDOFF_THREADS := 4
 
 # Files kept in the repository.
 HANDOFF_FILES := scan_chains.csv scan_summary.csv scan_order.csv boundary_register.csv clock_skew.csv \
-  bist.svf bist_apb.csv bist_timing.csv wrapper_intest.svf wrapper_extest.svf wrapper_functional.svf
+  bist.svf bist_apb.csv bist_timing.csv wrapper_intest.svf wrapper_extest.svf wrapper_functional.svf \
+  wrapper_extest_reset.svf wrapper_extest_reset_load.csv wrapper_extest_reset_outputs.csv
 
 # apb_clk latencies of the skew sweep, besides the edges of the window.
 SKEW_STEPS_PS := -100 -50 0 50 100
@@ -31,8 +32,11 @@ test-handoff:
 	python3 scripts/tap_sequences.py --tap-map doc/tap.rst --package $(CHECK_PACKAGE) \
 	  --svf $(HANDOFF_DIR) --timing $(HANDOFF_DIR)/bist_timing.csv
 
+# RESET PATTERN OF EXTERNAL TEST
+	python3 scripts/extest_reset_pattern.py --chains $(HANDOFF_DIR)/scan_chains.json --output $(HANDOFF_DIR)
+
 # CLOCK SKEW IN THE TEST MODES
-	SDC=$(ECO_SDC) THREADS=$(HANDOFF_THREADS) LAYOUT_DB=$(HANDOFF_LAYOUT).odb \
+	SDC=$(RELEASE_SDC) THREADS=$(HANDOFF_THREADS) LAYOUT_DB=$(HANDOFF_LAYOUT).odb \
 	  LAYOUT_SPEF=$(HANDOFF_LAYOUT).spef SKEW_STEPS_PS="$(SKEW_STEPS_PS)" OUTPUT=$(HANDOFF_DIR)/clock_skew.csv \
 	  $(PNR) scripts/test_clock_skew.tcl > $(HANDOFF_DIR)/clock_skew.log 2>&1 \
 	  || { tail -20 $(HANDOFF_DIR)/clock_skew.log; exit 1; }

@@ -4,6 +4,9 @@ import json
 import os
 import re
 import sys
+from collections import deque
+
+from cell_models import FLAVOUR, kit_modules
 
 
 def flops(description, chain):
@@ -146,6 +149,134 @@ def move_pin(args):
     print(f"mutate: pin {args.pin} moved from ({placed.group(2)}, {placed.group(3)}) to the middle of the die")
 
 
+# NETLIST CONNECTIONS
+STATEMENT = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.S | re.M)
+PIN = re.compile(r"\.(\w+)\(\s*([^()]*?)\s*\)")
+ASSIGN = re.compile(r"^\s*assign\s+(\S+)\s*=\s*(\S+)\s*;", re.M)
+BUFFER = re.compile(r"^(BUF|HB\d|INV|CKBUF|CKINV)")
+
+
+def netlist_connections(text, modules):
+    cells = {}
+    loads = {}
+    for statement in STATEMENT.finditer(text):
+        master, name = statement.group(1), statement.group(2)
+        if master == "module":
+            continue
+        flavour = FLAVOUR.match(master)
+        base = flavour.group(1) + "R" if flavour else master
+        directions = modules.get(base, {}).get("directions", {})
+        pins = {}
+        for pin in PIN.finditer(statement.group(3)):
+            net = pin.group(2).strip()
+            place = (statement.start(3) + pin.start(2), statement.start(3) + pin.end(2))
+            pins[pin.group(1)] = (net, place)
+            if directions.get(pin.group(1)) != "output":
+                loads.setdefault(net, []).append((name, pin.group(1)))
+        # A cell without a model (a macro) or with a clock pin ends every path.
+        cells[name] = {"master": master, "base": base, "pins": pins, "directions": directions,
+                       "sequential": not directions or "CLK" in directions}
+    aliases = {}
+    for assign in ASSIGN.finditer(text):
+        aliases.setdefault(assign.group(2), []).append(assign.group(1))
+    return cells, loads, aliases
+
+
+# Nets that carry a port through buffers and inverters, with their parity.
+def derived_nets(port, cells, loads):
+    parity = {port: 0}
+    queue = deque([port])
+    while queue:
+        net = queue.popleft()
+        for name, _ in loads.get(net, []):
+            cell = cells[name]
+            if cell["sequential"] or not BUFFER.match(cell["base"]):
+                continue
+            inverting = cell["base"].startswith(("INV", "CKINV"))
+            for pin, (output, _) in cell["pins"].items():
+                if cell["directions"].get(pin) == "output" and output not in parity:
+                    parity[output] = parity[net] ^ inverting
+                    queue.append(output)
+    return parity
+
+
+# Output ports that a cell reaches through logic alone, or None where its
+# outputs also reach a register, a latch, a macro or a long cone.
+def reached_ports(start, cells, loads, aliases, output_ports, limit=64):
+    reached, seen = set(), {start}
+    queue = deque([start])
+    while queue:
+        cell = cells[queue.popleft()]
+        for pin, (net, _) in cell["pins"].items():
+            if cell["directions"].get(pin) != "output":
+                continue
+            for target in [net] + aliases.get(net, []):
+                if target in output_ports:
+                    reached.add(target)
+            for name, _ in loads.get(net, []) + [load for alias in aliases.get(net, []) for load in loads.get(alias, [])]:
+                if cells[name]["sequential"]:
+                    return None
+                if name not in seen:
+                    seen.add(name)
+                    if len(seen) > limit:
+                        return None
+                    queue.append(name)
+    return reached
+
+
+def output_ports(text):
+    ports = set()
+    for width, names in re.findall(r"^\s*output\s+(\[\d+:\d+\]\s+)?([^;]+);", text, re.M):
+        bits = re.match(r"\[(\d+):(\d+)\]", width.strip()) if width else None
+        for port in (name.strip() for name in names.split(",")):
+            if bits:
+                low, high = sorted((int(bits.group(1)), int(bits.group(2))))
+                ports.update(f"{port}[{index}]" for index in range(low, high + 1))
+            else:
+                ports.add(port)
+    return ports
+
+
+# The gates between a reset port and the given outputs see the reset stuck
+# inactive: every pin of theirs on a net derived from the reset is tied to
+# the constant that a high reset gives it. A gate is a cell with such a pin
+# whose outputs reach only the given ports, through logic alone.
+def tie_port_gate(args):
+    modules = kit_modules(args.kit)
+    if not modules:
+        raise ValueError(f"no cell models in {args.kit}")
+    with open(args.netlist) as handle:
+        text = handle.read()
+    cells, loads, aliases = netlist_connections(text, modules)
+    ports = output_ports(text)
+    wanted = set(args.ports)
+    if args.reset not in loads or not wanted <= ports:
+        raise ValueError(f"{args.netlist} lacks the port {args.reset} or one of {', '.join(sorted(wanted))}")
+    parity = derived_nets(args.reset, cells, loads)
+
+    ties, covered = [], set()
+    for net, inverted in parity.items():
+        for name, pin in loads.get(net, []):
+            cell = cells[name]
+            if cell["sequential"] or BUFFER.match(cell["base"]):
+                continue
+            reached = reached_ports(name, cells, loads, aliases, ports)
+            if not reached or not reached <= wanted:
+                continue
+            ties.append((cell["pins"][pin][1], name, pin, net, "1'b0" if inverted else "1'b1", reached))
+            covered |= reached
+    if covered != wanted:
+        raise ValueError(f"no gate on {args.reset} found for {', '.join(sorted(wanted - covered))}")
+
+    for (first, last), _, _, _, constant, _ in sorted(ties, reverse=True):
+        text = text[:first] + constant + text[last:]
+    write_text(args.output, text)
+    for _, name, pin, net, constant, reached in sorted(ties, key=lambda tie: tie[1]):
+        print(f"mutate: {cells[name]['master']} {name} pin {pin} on {net} tied to {constant}, "
+              f"reaching {', '.join(sorted(reached))}")
+    print(f"mutate: {len(ties)} pins tied, {args.reset} stuck at 1 for {len(covered)} outputs")
+
+
 def main():
     parser = argparse.ArgumentParser(description="Makes the bad inputs of the gate-level checks.")
     commands = parser.add_subparsers(dest="command", required=True)
@@ -171,9 +302,15 @@ def main():
     moved.add_argument("--def", dest="def_file", required=True)
     moved.add_argument("--pin", required=True)
     moved.add_argument("--output", required=True)
+    tied = commands.add_parser("tie-port-gate")
+    tied.add_argument("--netlist", required=True)
+    tied.add_argument("--kit", required=True, help="folder of the kit's RVT Verilog models")
+    tied.add_argument("--reset", required=True, help="active-low reset port")
+    tied.add_argument("--ports", nargs="+", required=True, help="outputs gated by the reset")
+    tied.add_argument("--output", required=True)
     args = parser.parse_args()
     actions = {"break-chain": break_chain, "reverse-chain": reverse_chain, "swap-ports": swap_ports,
-               "swap-slvt": swap_slvt, "move-pin": move_pin}
+               "swap-slvt": swap_slvt, "move-pin": move_pin, "tie-port-gate": tie_port_gate}
     try:
         actions[args.command](args)
     except (OSError, KeyError, IndexError, ValueError) as error:

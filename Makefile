@@ -22,7 +22,6 @@ ECO_BENCH := $(ECO_DIR)/tb/expander_tb.sv
 ECO_SDC_FILES := $(SDC_FILES:%=$(ECO_DIR)/%) $(ECO_DIR)/constraints/resets_outputs.sdc
 ECO_SDC := $(ECO_DIR)/constraints/func.sdc
 ECO_PATCH := $(ECO_DIR)/patch/patch.tcl
-SIGNOFF_CONFIG := signoff/expander_eco1.toml
 
 # VERSION 1.2
 # Version 1.2 is the routed database of 1.1 with the metal-only ECO 2, whose
@@ -32,6 +31,16 @@ ECO2_RTL_FILES := $(RTL_FILES:%=$(ECO2_DIR)/%)
 ECO2_BENCH := $(ECO2_DIR)/tb/expander_tb.sv
 ECO2_SDC_FILES := $(ECO_SDC_FILES:$(ECO_DIR)/%=$(ECO2_DIR)/%)
 ECO2_SDC := $(ECO2_DIR)/constraints/func.sdc
+
+# RELEASE
+# Sign-off, the views, the test hand-off and the project's checks read the
+# layout of 1.2 with its RTL and constraints.
+RELEASE_LAYOUT := eco2
+RELEASE_DIR := $(ECO2_DIR)
+RELEASE_RTL_FILES := $(ECO2_RTL_FILES)
+RELEASE_SDC := $(ECO2_SDC)
+RELEASE_SDC_FILES := $(ECO2_SDC_FILES)
+SIGNOFF_CONFIG := signoff/expander_eco2.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -93,17 +102,17 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 # checks run. Both run even when the first fails, and the target fails if
 # either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(MACRO_LIBS) eco-sources
+signoff: $(MACRO_LIBS) eco2-sources $(ECO2_SYNTH_NETLIST) eco2-start-check
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # CI
 # Every landing: the model's tests, the sign-off command's source checks of
-# 1.1 (the lock, and the patched RTL and bench with mutants and coverage),
+# 1.2 (the lock, and the patched RTL and bench with mutants and coverage),
 # the frozen flow through placement with its floorplan rules (and their
 # failing case), equivalence of the placed netlist, and the constraints of
-# every mode of 1.1 on its synthesized netlist. Each step runs even when an earlier
-# one fails, and the last line counts them.
+# every mode of 1.2 on its synthesized netlist. Each step runs even when an
+# earlier one fails, and the last line counts them.
 CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
@@ -111,14 +120,14 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 ci-model:
 	python3 -m pytest -q model
 
-ci-signoff: eco-sources
+ci-signoff: eco2-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j 4
 
-# The constraints of 1.1 are judged on its synthesized netlist, which holds
-# the port gates that the reset-to-output bound times; the placed design of
-# 1.0 has no path for that bound.
-ci-early: $(ECO_SYNTH_NETLIST) $(MACRO_LIBS) eco-sources
-	signoff run $(SIGNOFF_CONFIG) --early $(ECO_SYNTH_NETLIST) --out build/signoff-early -j 4
+# The constraints of 1.2 are judged on its synthesized netlist, which holds
+# the port gates that the reset-to-output paths run through; the placed
+# design of 1.0 has no such path.
+ci-early: $(ECO2_SYNTH_NETLIST) $(MACRO_LIBS) eco2-sources
+	signoff run $(SIGNOFF_CONFIG) --early $(ECO2_SYNTH_NETLIST) --out build/signoff-early -j 4
 
 ci:
 	@mkdir -p build/ci

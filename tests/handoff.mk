@@ -5,6 +5,10 @@ HANDOFF_LAYOUT = $(FLOW_DIR)/$(SIGNOFF_SOURCE)
 HANDOFF_DIR := build/handoff/test
 HANDOFF_COMMITTED := handoff/test
 HANDOFF_THREADS := 4
+# Inputs besides the layout. make test-handoff makes the patched copies among
+# them where they are missing, which never starts the flow.
+HANDOFF_INPUTS := doc/tap.rst flow/settings.tcl flow/backend.tcl flow/checks.tcl scripts/scan_chains.py \
+  scripts/scan_handoff.py scripts/tap_sequences.py scripts/test_clock_skew.tcl $(CHECK_PACKAGE) $(ECO_SDC_FILES)
 
 # Files kept in the repository.
 HANDOFF_FILES := scan_chains.csv scan_summary.csv scan_order.csv boundary_register.csv clock_skew.csv \
@@ -15,7 +19,7 @@ SKEW_STEPS_PS := -100 -50 0 50 100
 
 .PHONY: test-handoff handoff-test test-handoff-bad
 
-test-handoff:
+test-handoff: $(CHECK_PACKAGE) $(ECO_SDC_FILES)
 	@for file in $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).spef; do \
 	  test -f $$file || { echo "test-handoff: $$file not found"; exit 1; }; \
 	done
@@ -49,7 +53,7 @@ handoff-test: test-handoff
 
 # A copy of the TAP notes that gives BIST_STATUS another code must stop the
 # hand-off.
-test-handoff-bad:
+test-handoff-bad: $(CHECK_PACKAGE)
 	rm -rf build/handoff/bad
 	mkdir -p build/handoff/bad
 	sed 's/``0101``/``0110``/' doc/tap.rst > build/handoff/bad/tap.rst
@@ -59,5 +63,16 @@ test-handoff-bad:
 	  echo "$@: failed as expected: $$(grep -m1 'BIST_STATUS' build/handoff/bad/tap_map.log)"; \
 	else echo "$@: the changed map was accepted"; cat build/handoff/bad/tap_map.log; exit 1; fi
 
-# The whole sign-off compares the committed files with these.
-signoff: test-handoff
+# SIGN-OFF
+# The whole sign-off compares the committed files with these, so it writes
+# them after the layout that they are read from, and again when that layout
+# or another input changes. The stamp lies in the folder that make
+# test-handoff empties first, so a hand-off that stopped halfway is written
+# again.
+HANDOFF_STAMP := $(HANDOFF_DIR)/handoff.stamp
+
+$(HANDOFF_STAMP): $(HANDOFF_LAYOUT).def $(HANDOFF_LAYOUT).odb $(HANDOFF_LAYOUT).spef $(HANDOFF_INPUTS)
+	$(MAKE) --no-print-directory test-handoff
+	touch $@
+
+signoff: $(HANDOFF_STAMP)

@@ -22,11 +22,12 @@ read_spef $view_dir/expander.spef
 
 # CONSTRAINTS
 # The input drivers are left out, because the model would count the driving
-# cell into every arc and the integrating level sets its own.
+# cell into every arc and the integrating level sets its own. Each corner
+# writes its own copy, because make runs the corners side by side.
 set source [open $view_dir/expander_func.sdc]
 set lines [split [read $source] \n]
 close $source
-set model_sdc $work_dir/expander_func_model.sdc
+set model_sdc $work_dir/expander_func_model_$corner.sdc
 set target [open $model_sdc w]
 foreach line $lines {
   if {![string match set_driving_cell* $line]} {

@@ -81,11 +81,11 @@ macro-libs: $(MACRO_LIBS)
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
-signoff-design:
+signoff-design: eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design -j 4
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
-signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
+signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j 4
 
 # The whole sign-off from a clean checkout: every result is rebuilt up to the
@@ -93,7 +93,7 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
 # checks run. Both run even when the first fails, and the target fails if
 # either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(MACRO_LIBS) eco-sources
+signoff: $(MACRO_LIBS) eco-sources $(ECO_SYNTH_NETLIST)
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 

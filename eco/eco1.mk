@@ -16,21 +16,23 @@ eco-sources: $(ECO_RTL_FILES) $(ECO_BENCH) $(ECO_SDC_FILES)
 # The endpoints whose function differs between the patched RTL's netlist and
 # the routed netlist of 1.0, and the new netlist's cones for them, as edits of
 # the routed database. The scan outputs are left out, since the chains exist
-# only in the layout.
-$(ECO_PATCH): scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) | $(FLOW_DIR)/final.odb
+# only in the layout. The patched netlist is written beside the patch.
+ECO_PATCHED_NETLIST := $(ECO_DIR)/patch/patched.v
+
+$(ECO_PATCH) $(ECO_PATCHED_NETLIST) &: scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FLOW_DIR)/final.v
 	mkdir -p $(@D)
 	python3 scripts/eco_cones.py --old $(SYNTH_NETLIST) --new $(ECO_SYNTH_NETLIST) --layout $(FLOW_DIR)/final.v \
 	  --liberty $(LIBERTY_FILES) --skip-ports 'scan_out\[\d+\]' \
-	  --tcl $@ --report $(@D)/report.json --netlist $(@D)/patched.v 2>&1 | tee $(@D)/patch.log
+	  --tcl $(ECO_PATCH) --report $(@D)/report.json --netlist $(ECO_PATCHED_NETLIST) 2>&1 | tee $(@D)/patch.log
 
 .PHONY: eco-patch
 eco-patch: $(ECO_PATCH)
 
 # The routed netlist of 1.0 with the patch applied is proved equal to the
 # netlist of the patched RTL before the database is edited.
-$(ECO_DIR)/patch/proved: $(ECO_PATCH) $(ECO_SYNTH_NETLIST)
+$(ECO_DIR)/patch/proved: $(ECO_PATCH) $(ECO_PATCHED_NETLIST) $(ECO_SYNTH_NETLIST)
 	rm -f $@
-	$(MAKE) --no-print-directory eq-netlists-run EQ_NETLIST=$(ECO_DIR)/patch/patched.v EQ_GOLDEN=$(ECO_SYNTH_NETLIST)
+	$(MAKE) --no-print-directory eq-netlists-run EQ_NETLIST=$(ECO_PATCHED_NETLIST) EQ_GOLDEN=$(ECO_SYNTH_NETLIST)
 	touch $@
 
 # FROZEN TABLE
@@ -45,7 +47,7 @@ eco-frozen-table: $(ECO_FROZEN_TABLE)
 frozen-table: $(ECO_FROZEN_TABLE)
 	cp $< signoff/expander_eco1_frozen.toml
 
-$(ECO_FROZEN_TABLE): scripts/frozen_table.py $(FLOW_DIR)/eco.odb
+$(ECO_FROZEN_TABLE): scripts/frozen_table.py $(FLOW_DIR)/eco.odb $(FLOW_DIR)/7_eco_removed.txt $(FLOW_DIR)/final.def
 	python3 scripts/frozen_table.py --removed $(FLOW_DIR)/7_eco_removed.txt --start $(FLOW_DIR)/final.def \
 	  --keep ports pins pin_order outline clock_tree placement --reason "$(ECO_FROZEN_REASON)" --output $@
 

@@ -47,15 +47,15 @@ $(FLOW_DIR)/5_1_grt.odb: $(FLOW_DIR)/grt.stamp | $(FLOW_DIR)/4_cts.odb
 $(FLOW_DIR)/5_route.odb: $(FLOW_DIR)/route.stamp | $(FLOW_DIR)/5_1_grt.odb
 	$(BACKEND_ENV) $(PNR) flow/route.tcl 2>&1 | tee $(FLOW_DIR)/logs/5_route.log
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def &: $(FLOW_DIR)/finish.stamp | $(FLOW_DIR)/5_route.odb
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/finish.stamp | $(FLOW_DIR)/5_route.odb
 	$(BACKEND_ENV) $(PNR) flow/finish.tcl 2>&1 | tee $(FLOW_DIR)/logs/6_finish.log
 
 # ECO 1 on the routed database of 1.0, with the constraints of 1.1: the patch,
 # placement, repair and global routes; the detailed routes of the touched nets
 # alone, with every other net's wires fixed; the splice of those routes into
 # the patched layout, fill and the outputs.
-$(FLOW_DIR)/7_eco_unrouted.def $(FLOW_DIR)/7_eco.guide $(FLOW_DIR)/7_eco_rerouted.txt &: $(FLOW_DIR)/eco.stamp \
-  | $(FLOW_DIR)/final.odb $(ECO_DIR)/patch/proved
+$(FLOW_DIR)/7_eco_unrouted.def $(FLOW_DIR)/7_eco.guide $(FLOW_DIR)/7_eco_rerouted.txt $(FLOW_DIR)/7_eco_removed.txt &: \
+  $(FLOW_DIR)/eco.stamp | $(FLOW_DIR)/final.odb $(ECO_DIR)/patch/proved
 	$(BACKEND_ENV) SDC=$(ECO_SDC) ECO_PATCH=$(ECO_PATCH) $(PNR) eco/eco1.tcl 2>&1 | tee $(FLOW_DIR)/logs/7_eco.log
 
 # A pass of the routing session that finds a new cell's pin shut in by fixed
@@ -109,7 +109,7 @@ $(FLOW_DIR)/signoff.def $(FLOW_DIR)/signoff.gds &: $(FLOW_DIR)/$(SIGNOFF_SOURCE)
 
 signoff: signoff-layout views
 
-signoff-timing: signoff-layout $(MACRO_LIBS)
+signoff-timing: signoff-layout $(MACRO_LIBS) eco-sources
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-timing
 
 # HAND-OFF VIEWS
@@ -136,11 +136,13 @@ $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef &: flo
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
 	$(VIEW_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views.log
 
-$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander.spef $(ECO_SDC_FILES)
+$(VIEW_DIR)/expander_%.sdc: flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT) $(VIEW_DIR)/expander.spef \
+  $(ECO_SDC_FILES)
 	mkdir -p $(VIEW_WORK)
 	$(VIEW_ENV) MODE=$* $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_sdc_$*.log
 
-$(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(FLOW_SETTINGS) $(VIEW_DIR)/expander_func.sdc
+$(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT) $(VIEW_DIR)/expander.spef \
+  $(VIEW_DIR)/expander_func.sdc
 	mkdir -p $(VIEW_WORK)
 	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_lib_$*.log
 

@@ -49,7 +49,7 @@ $(CHECK_DIR)/netlist/%.v: FORCE
 
 # A chain description with problems is still written, and the scan check
 # reports them.
-check-views: $(filter $(CHECK_DIR)/%,$(CHECK_NETLIST))
+check-views: $(filter $(CHECK_DIR)/%,$(CHECK_NETLIST)) $(CHECK_PACKAGE)
 	mkdir -p $(CHECK_DIR)
 	test -f $(CHECK_DEF) || { echo "$(CHECK_DEF) not found"; exit 1; }
 	test -f $(CHECK_NETLIST) || { echo "$(CHECK_NETLIST) not found"; exit 1; }

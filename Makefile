@@ -90,11 +90,11 @@ macro-libs: $(MACRO_LIBS)
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
-signoff-design:
+signoff-design: eco2-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design -j 4
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
-signoff-early: $(EARLY_INPUT) $(MACRO_LIBS)
+signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco2-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j 4
 
 # The whole sign-off from a clean checkout: every result is rebuilt up to the

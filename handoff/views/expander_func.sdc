@@ -36,11 +36,13 @@ set_max_delay -ignore_clock_latency -from [get_clocks {apb_clk}] -to [get_clocks
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {apb_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {tap_clk}] -to [get_clocks {core_clk}] 1250.0000
-set_max_delay -from [get_ports {rst_n}] -to [list [get_ports {dispatch0_valid}] [get_ports {dispatch1_valid}] [get_ports {dispatch2_valid}] [get_ports {dispatch3_valid}] [get_ports {launch_ready}] [get_ports {release_valid}]] 1000.0000
-set_max_delay -ignore_clock_latency -from [list [get_ports {apb_rst_n}] [get_ports {rst_n}]] 1250.0000
+set_max_delay -ignore_clock_latency -from [get_ports {apb_rst_n}] 1250.0000
+set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] -to [list [get_pins {u_core_reset.first$_DFF_PN0_/RESETN}] [get_pins {u_core_reset.second$_DFF_PN0_/RESETN}]] 1250.0000
+set_max_delay 655.9 -from [get_ports {rst_n}] -to [get_ports {dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid launch_ready release_valid}]
 set_false_path -hold -from [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]] -to [get_clocks {core_clk}]
 set_false_path -hold -from [get_clocks {core_clk}] -to [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]]
-set_false_path -hold -from [list [get_ports {apb_rst_n}] [get_ports {rst_n}]]
+set_false_path -hold -from [get_ports {apb_rst_n}]
+set_false_path -hold -from [get_ports {rst_n}] -to [list [get_pins {u_core_reset.first$_DFF_PN0_/RESETN}] [get_pins {u_core_reset.second$_DFF_PN0_/RESETN}]]
 set_load -pin_load 5.0000 [get_ports {apb_rdata[*] apb_ready apb_slverr dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*] tap_tdo}]
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin {Y} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {apb_addr[*] apb_clk apb_enable apb_rst_n apb_sel apb_wdata[*] apb_write clk dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid rst_n scan_en scan_in[*] scan_mode tap_tck tap_tdi tap_tms tap_trst_n}]
 set_case_analysis 1 [get_pins {u_tap.wrapper_extest$_DFFE_PN0P_/QN}]

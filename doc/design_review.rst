@@ -382,3 +382,143 @@ copy of the 1.1 RTL.
 ECO 1 also sets the IDCODE version field to 2, so 1.1 captures
 ``0x20001001``. The ``idcode`` run and the planted fault ``eco1_idcode``
 cover it.
+
+Post-release review (version 1.2)
+---------------------------------
+
+These faults of release 1.1 were found after its release, in a reading of
+what 1.1 changed at the interface and in production test. F3 is fixed in
+version 1.2 by ECO 2 on the layout of 1.1, in metal alone; F1 and F2 are
+fixed in the constraints, the views and the integration notes, and G1 to G5
+in the build and the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - F1
+     - medium
+     - Let P be the ``clk`` edge at the block's clock pin. The port
+       registers see it at about P+319 ps (mean) and P+344 ps (late) at SS,
+       and every port budget counts from there, so a top that balances its
+       tree clocks its reset register at about T = P+344 ps. The 1.1 notes
+       asked for ``rst_n`` within 250 ps after P, which such a register
+       misses by about 140 ps. The view SDCs kept the bound of 1,000 ps from
+       ``rst_n`` while their output delays were shifted by the 344.1 ps
+       latency, so at the instance pins they passed about 684 ps of gate
+       delay against sign-off's 340 ps, and ``rst_n`` had no input delay, so
+       nothing at the top timed the reset register through the models.
+     - ``rst_n`` has an input budget of 0.2 core periods (250 ps) against
+       ``core_clk`` in func and mbist, counted from the mean clock arrival
+       at the port registers like every port budget, and the bound of ECO 1
+       is gone: the gate path is an ordinary input-to-output path, and the
+       views fold the same clock arrival into ``rst_n``'s input delay as into
+       every other budget. The integration notes state the rule in the same
+       reference, tell the top to time the fall of ``rst_n`` through the
+       models' arcs as a single-cycle path and never to false-path it, and
+       describe the models' arcs as they are. An input budget on ``rst_n``,
+       as first planned, is refused by the specification's budget for ports
+       without their own entry (at least 40 % of the period outside), and
+       it missed by 41.5 ps at SS, since the timer launches it at the
+       reference register's late arrival and captures at the early one with
+       no credit between them. ``rst_n`` therefore stays unclocked in func
+       and mbist, bounded to 0.8 core periods in that reference, and its
+       other exceptions end at its synchronizer.
+     - Run eco2-reset-bounds: the views give the block's own slack on every
+       reset path at the instance pins (``launch_ready`` +7.5 ps at SS in
+       both, where the 1.1 views gave +351.6 ps); sign-off's slack check of
+       1.2 in func and mbist at SS and FF; the read-back at a top (run
+       views-02-readback).
+   * - F2
+     - low
+     - The clock insertion table of the integration notes came from the
+       first ECO layout (302.6 ps at SS, 168.6 ps at FF). The 1.1 views gave
+       319.3 and 178.8 ps, and their port delays used 344.1 ps, so a top
+       balanced from the table clocked the block about 17 ps late at SS.
+     - The view script writes the table (handoff/views/expander_clocks.csv)
+       with the mean, late and early arrivals that the port delays use, and
+       the notes include it.
+     - Sign-off's rebuilt check holds the committed table equal to the one
+       built from the 1.2 layout.
+   * - F3
+     - low
+     - ``port_reset_open = rst_n | wrapper_extest`` feeds the six port gates
+       behind the output wrapper cells. Internal test captures ahead of the
+       gates, external test forces the OR to 1 and BIST does not reach it,
+       so a stuck-at-1 on the ``rst_n`` leg passes every test while E2 is
+       open again on the part. Moving the term ahead of the wrapper cells
+       does not help, since in scan mode ``rst_n`` drives the core reset and
+       the leg is redundant in every scan pattern.
+     - The OR is dropped and the six gates take ``rst_n`` alone. External
+       test holds ``rst_n`` high, and one external-test pattern with
+       ``rst_n`` low sees every handshake output low at a neighbour's
+       capture. In the layout the shared gate that formed the OR takes
+       ``rst_n`` on both inputs, so the change is one pin in metal.
+     - Bench case ``extest_reset`` (fails on 1.1, passes on 1.2, run
+       eco2-bench); the reset pattern on the final netlist, which fails on
+       1.1 and on a copy with the gate's ``rst_n`` leg tied high (run
+       eco2-extest-pattern); planted faults ``eco2_extest_open`` (bench) and
+       ``eco2_port_gate`` (the pattern on the final netlist).
+   * - G1
+     - low
+     - ``make signoff`` failed under ``-j``: the test hand-off started before
+       the layout existed, since the rules relied on serial order.
+     - Every rule names the files that its recipe reads; the hand-off and
+       the timing models write no shared files.
+     - Dry runs of ``make -j8 signoff`` from an empty build folder in plain
+       and shuffled orders, each recipe after the files that it reads; the
+       release run of 1.2 with ``make -j``.
+   * - G2
+     - low
+     - The test-mode clock window narrowed from 45 to 35 ps (``apb_clk``
+       before ``clk``), because the hold of the APB read address into the
+       core's read data fell from 46.8 to 37.1 ps at FF, and the cause was
+       not traced.
+     - Traced (run eco2-g2-hold-trace): the data path is unchanged, and the
+       capture clock is 9.7 ps later at FF. ECO 1's routing session held
+       every untouched net as fixed shapes, which dropped the double spacing
+       of the three top nets of the ``clk`` tree, so touched nets took the
+       adjacent tracks and their coupling rose from 9.2 to 23.9 fF. The 1.1
+       layout is kept as released. ECO 2 routes two nets and leaves the
+       test-mode window as it was (-37.1 to +97.5 ps). The next ECO's
+       session should hold the trunks at their rule's spacing.
+     - run eco2-g2-hold-trace.
+   * - G3
+     - low
+     - The timing models carry no on-chip derate, and the read-back at a
+       two-instance top was done on 1.0's views in the functional mode only.
+     - The models apply the derates to their checks (setup, hold and pulse
+       width) but not to their delay arcs, so the top derates the delay arcs
+       by 0.95 and 1.05 and leaves the checks as written (integration notes,
+       On-chip variation). The read-back is repeated on the 1.2 views in all
+       five modes at SS, TT and FF against flat timing of the same layout.
+     - run views-02-readback.
+   * - G4
+     - low
+     - ECO 1 copied the whole fan-in cone of each of its 782 changed
+       endpoints (2,866 cells, 11,389 nets rerouted) for a change of a few
+       lines, and the register-to-register setup margin fell from +63.0 to
+       +28.1 ps.
+     - ECO 2 finds its patch at the patch points
+       (``scripts/eco_rewire.py``): each changed endpoint takes an existing
+       layout net that carries the wanted function where one exists, and
+       otherwise the search goes back through the layout's gates with the
+       care set of each input, so that only the pins whose function differs
+       move. Every way is proved on the endpoints that it mends, and the
+       patched netlist is proved equal to the new netlist.
+     - Run eco2-layout: one pin moved, two nets routed again, no cell
+       changed; sign-off's frozen check (base layers kept) and its goals.
+   * - G5
+     - low
+     - Two run records named the tools and quoted their messages outside
+       tools/ (eco1-layout, eco1-layout2), release-1.0 spoke of a milestone,
+       and the ECO stage held a repair command of the layout tool's own.
+     - The records are rephrased. The repair command, the router's shut-in
+       error and the reading of the routing log are in tools/.
+     - A search of the tree outside tools/ for the tools' names and message
+       codes finds none.

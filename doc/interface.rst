@@ -410,11 +410,12 @@ is discarded, and one at the third is either discarded or counted as stray.
 
 ``launch_ready``, ``release_valid`` and every ``dispatchK_valid`` fall with
 ``rst_n``, without waiting for a ``clk`` edge: at each of these ports a gate
-forces the output low while ``rst_n`` is low (in external test the boundary
-register drives the ports and the gate is open). At the block's pins they are
-low within the times below after ``rst_n`` falls at its pin. Sign-off holds
-each output to the bound at every corner; SS and FF give the delays of the
-1.1 layout.
+forces the output low while ``rst_n`` is low, in every mode. External test
+therefore holds ``rst_n`` high, and one of its patterns sets it low to check
+the gates (production test notes). At the block's pins the outputs are low
+within the times below after ``rst_n`` falls at its pin. Sign-off holds each
+output to the bound at every corner; SS and FF give the delays of the 1.1
+layout, which ECO 2 changes by a few picoseconds (run eco2-reset-bounds).
 
 .. list-table::
    :header-rows: 1

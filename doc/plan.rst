@@ -314,9 +314,12 @@ The handshake outputs (``launch_ready``, ``release_valid`` and
 ahead of their wrapper cells, so they are low whenever the functional core is
 in reset; a BIST hold comes from a flop, so with BIST the outputs are low in
 the cycle after the edge that sets the hold. The second, with ``rst_n``
-itself, sits behind the wrapper cells at the ports and is held open in
-external test (``rst_n | wrapper_extest``), so the boundary register still
-drives the ports there and external test is unchanged. When ``rst_n`` falls,
+itself, sits behind the wrapper cells at the ports. In 1.1 it was held open
+in external test (``rst_n | wrapper_extest``), so no test could see a
+stuck-at-1 on its ``rst_n`` leg; since 1.2 it takes ``rst_n`` alone in every
+mode, external test holds ``rst_n`` high, and one external-test pattern
+with ``rst_n`` low checks the six gates (row F3 of the design review). When
+``rst_n`` falls,
 the outputs fall through that one gate in the same cycle, one edge before
 the core's registers take their reset, without waiting for the
 synchronizer's clear or its reset tree. In 1.0 the handshake outputs came
@@ -329,8 +332,8 @@ The path from ``rst_n`` through the port gate to each handshake output is
 bounded to 0.8 core periods (1.0 ns), and the port's output budget and the
 35 ps uncertainty count in that bound (``resets_outputs.sdc``, sourced by
 the func and mbist constraints). The source of ``rst_n`` asserts it within
-0.2 core periods (250 ps) after a rising ``clk`` edge at the block's pins,
-so the sink sees the output low at the next edge with its full budget. That
+0.2 core periods (250 ps) after the mean clock arrival at the port
+registers, from which every port budget counts, so the sink sees the output low at the next edge with its full budget. That
 edge is the first at which the logic behind the ports can be in reset. The
 rise of ``rst_n`` takes the same path while the synchronized reset still
 holds the outputs low, and is bounded alike. Sign-off times the bound in

@@ -53,3 +53,58 @@ database.
    * - start.sha256
      - the SHA-256 of the 1.0 DEF and netlist from the 1.0 release notes
      - the stage starts only from that database
+
+ECO 2
+=====
+
+ECO 2 turns version 1.1 into version 1.2 in metal alone. Its patches apply
+to the copies of 1.1 under build/eco2 (``make eco2-sources``), and the stage
+starts from the routed database of 1.1, which make rebuilds from the 1.0
+database and ECO 1 and checks against the 1.1 release checksums
+(``make eco2-start-check``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+     - why
+   * - eco2_rtl.patch
+     - the port gates of the six handshake outputs take ``rst_n`` alone, no
+       longer ``rst_n | wrapper_extest``
+     - finding F3: a stuck-at-1 on the gate's ``rst_n`` leg passed every test
+   * - eco2_bench.patch
+     - case ``extest_reset`` at the end of the ``tap`` run
+     - fails on 1.1 and passes on 1.2 (run eco2-bench)
+   * - eco2_constraints.patch
+     - the reset-to-output bound counted from the mean clock arrival at the
+       port registers, and the exceptions on ``rst_n`` ended at its
+       synchronizer
+     - finding F1 (run eco2-reset-bounds)
+   * - design_eco2.json
+     - the design description of 1.2
+     - read by signoff/expander_eco2.toml
+   * - eco2.mk, eco2.tcl
+     - the copies, the patch points and their proof, the rewiring with new
+       global routes for the touched nets, the start check and the picture
+     - ``make eco2``, ``make eco2-start-check``, ``make eco2-picture``
+   * - eco_route.tcl
+     - the routing session of both ECOs, file stem from the make rule
+     - ECO 2 routes its two nets with every other net's wires fixed
+   * - eco2_finish.tcl
+     - the check that every cell, fill included, is as in 1.1, then the
+       outputs
+     - a metal-only change
+   * - start_eco2.sha256
+     - the SHA-256 of the 1.1 DEF and netlist from the 1.1 release notes
+     - the stage starts only from that database
+
+The patch points come from ``scripts/eco_rewire.py``. Each endpoint whose
+function differs takes an existing layout net that carries the wanted
+function where one exists; otherwise the search goes back through the
+layout's gates, giving each input the value that it needs on the input's
+care set, so that only pins whose function differs move. The way that
+mends the most endpoints is taken first, and each way is proved on the
+endpoints that it mends. For 1.2 it moves one pin: the gate that formed the
+OR, a NOR2 shared by the six outputs, takes the ``rst_n`` net on both
+inputs.

@@ -32,13 +32,14 @@ write_sdc $work_dir/expander_$mode.sdc
 # The port budgets count from a register near the mean clock arrival, which
 # the constraints name as a reference pin. A top level sees only the block's
 # ports, so the arrival at that pin is folded into each budget instead, as
-# sign-off's timer takes it at inputs: the late arrival at SS for -max and
-# the early one at FF for -min. Outputs are shifted alike, although sign-off
-# captures them at the other side of the arrival, less its credit for the
-# shared clock path, so they read a little kinder here.
+# sign-off's timer takes it: at inputs the late arrival at SS for -max and
+# the early one at FF for -min, and at outputs, which it captures on the
+# other side, the early arrival at SS for -max and the late one at FF for
+# -min. Its credit for the clock path shared with the register at the port
+# has no place in a view, so every port reads up to that credit harder here.
 #
 # A set_max_delay from an unclocked input to such outputs is shortened by the
-# same late arrival. Sign-off's timer takes the output delay off that bound
+# same arrival. Sign-off's timer takes the output delay off that bound
 # without the reference pin's latency, so the shifted output delay would
 # otherwise give the path the whole arrival as extra time.
 proc reference_arrival {pin clock corner side} {
@@ -109,8 +110,8 @@ foreach line [split $text \n] {
     regexp {\-clock \[get_clocks \{([^\}]+)\}\]} $options -> clock
     set minimum [string match *-min* $options]
     set corner [expr {$minimum ? "fast" : "slow"}]
-    set side [expr {$minimum ? "early" : "late"}]
     set input [expr {$command eq "set_input_delay"}]
+    set side [expr {$minimum == $input ? "early" : "late"}]
     if {[regexp { -reference_pin \[get_pins \{([^\}]+)\}\]} $options match pin]} {
       set shift [reference_arrival $pin $clock $corner $side]
       set value [expr {$input ? $value + $shift : $value - $shift}]

@@ -59,21 +59,21 @@ empty folder give identical files.
 
 The block's port budgets count from the mean clock arrival at its port
 registers. A top that reads the models has no such register, so each SDC
-adds the arrival at the reference register to every port delay: the late
-arrival at SS for ``-max`` and the early one at FF for ``-min``. The bound
-from ``rst_n`` to the handshake outputs in func and mbist is shortened by
-the same late arrival, because sign-off takes the output delays off that
-bound without the reference register's latency. The SDC figures therefore
-count from the clock at the block's own clock pin, and can be applied at the
+adds the arrival at the reference register to every port delay, on the side
+at which sign-off takes it: at inputs the late arrival at SS for ``-max``
+and the early one at FF for ``-min``, at outputs the early arrival at SS for
+``-max`` and the late one at FF for ``-min``. The bound from ``rst_n`` to
+the handshake outputs in func and mbist is shortened by the same arrival as
+those outputs, because sign-off takes the output delays off that bound
+without the reference register's latency. The SDC figures therefore count
+from the clock at the block's own clock pin, and can be applied at the
 instance pins as they stand.
 
-Applied so to the routed netlist of 1.1 in func (run eco2-reset-bounds), the
-views give the block's own slack on the reset paths exactly, and at the
-inputs within 0.3 ps (setup at SS, hold at FF). The outputs read 25.3 ps
-more setup slack at SS and 13.3 to 18.0 ps more hold slack at FF than the
-block's own timing, which captures an output at the reference register's
-early arrival at SS (late at FF), less a credit for the clock path that it
-shares with the launching register. A view cannot carry that credit.
+Sign-off gives a credit for the clock path that the reference register
+shares with the register at the port, which a view cannot carry, so a port
+reads up to that credit less slack at the instance pins than in the block's
+own timing, never more. Run views-02-readback gives the differences per
+port group, mode and corner.
 
 Floorplan and pins
 ------------------

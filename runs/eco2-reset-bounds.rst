@@ -204,3 +204,13 @@ Not run
   layout of 1.1, which still has the gate opened in external test.
 - The read-back of the new views at a top, TT, and the test modes with the
   ECO 2 copies (their files are the same as ECO 1's).
+
+Later change
+------------
+
+After this run the view script took the other side of the reference
+register's arrival at outputs (the early arrival at SS for ``-max``, the
+late one at FF for ``-min``), where sign-off captures them, so that outputs
+no longer read kinder in the views. The reset bound follows the output
+shift: 704.7 ps in the func and mbist views of 1.2, with ``launch_ready``'s
+output delay at 329.7 ps, which leaves the same 340 ps for the gate.

@@ -39,3 +39,23 @@ expander_eco1,setup_slack_ns,0.010171
 expander_eco1,synth_cells,57497
 expander_eco1,timed_endpoints,112054
 expander_eco1,wire_length_um,558753
+expander_eco2,bench_cycles,2928
+expander_eco2,bench_cycles_per_launch,4
+expander_eco2,bench_groups_per_cycle,16
+expander_eco2,bench_lanes,2
+expander_eco2,bench_steady_end_ns,1615
+expander_eco2,bench_steady_start_ns,335
+expander_eco2,cell_area_um2,9404.48
+expander_eco2,core_area_um2,24361.4
+expander_eco2,die_area_um2,25756.4
+expander_eco2,excepted_endpoints,738
+expander_eco2,exceptions,36
+expander_eco2,groups_per_lane_cycle,8
+expander_eco2,hold_slack_ns,0.006446
+expander_eco2,max_delays_ns,12.25
+expander_eco2,period_ns,1.25
+expander_eco2,power_mw,54.2458
+expander_eco2,setup_slack_ns,0.007876
+expander_eco2,synth_cells,57485
+expander_eco2,timed_endpoints,112052
+expander_eco2,wire_length_um,558747

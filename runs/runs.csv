@@ -24,3 +24,7 @@ eco1-layout2,ECO 1 with the port gate on rst_n and the touched nets routed alone
 eco1-signoff2,whole sign-off of 1.1 with the record (FAIL: goals only for the pending row of the met rerouted-net goal),10.2,0.0,6.4,0,0,9404.5,69144
 eco1-tree-1.0b,signoff/expander.toml on the tree of 62b4997 (lock design rebuilt pass; equiv fails on the 782 ECO changes),,,,,,,
 release-1.1b,release sign-off of 1.1 from a clean clone of dea0284 (SIGNOFF PASS; own checks pass),10.2,0.0,6.4,0,0,9404.5,69144
+eco2-layout,metal-only ECO 2 on the layout of 1.1 (1 pin moved; 2 nets rerouted; flow timer),5.3,0.0,5.8,0,0,9404.5,69144
+eco2-signoff,whole sign-off of 1.2 with the record (SIGNOFF PASS; own checks pass),7.9,0.0,6.4,0,0,9404.5,69144
+eco1-tree-1.2,signoff/expander_eco1.toml on the tree of 4f4576c (lock design rebuilt frozen pass; equiv fails on ECO 2's outputs and two wrapper capture flops),,,,,,,
+release-1.2,release sign-off of 1.2 from a clean clone of 4f4576c with make -j3 (not ended when committed),,,,,,,

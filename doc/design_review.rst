@@ -432,8 +432,8 @@ in the build and the records.
      - Run eco2-reset-bounds: the views give the block's own slack on every
        reset path at the instance pins (``launch_ready`` +7.5 ps at SS in
        both, where the 1.1 views gave +351.6 ps); sign-off's slack check of
-       1.2 in func and mbist at SS and FF; the read-back at a top (run
-       views-02-readback).
+       1.2 in func and mbist at SS and FF. The read-back at a top is open
+       (G3).
    * - F2
      - low
      - The clock insertion table of the integration notes came from the
@@ -495,9 +495,13 @@ in the build and the records.
      - The models apply the derates to their checks (setup, hold and pulse
        width) but not to their delay arcs, so the top derates the delay arcs
        by 0.95 and 1.05 and leaves the checks as written (integration notes,
-       On-chip variation). The read-back is repeated on the 1.2 views in all
-       five modes at SS, TT and FF against flat timing of the same layout.
-     - run views-02-readback.
+       On-chip variation). The read-back in all five modes at SS, TT and FF
+       against flat timing of the same layout is open: a first trial on the
+       1.1 views found outputs up to 21 ps kinder in the views than flat,
+       which led to the output shift on sign-off's capture side, and it was
+       not completed or repeated on 1.2.
+     - run eco2-reset-bounds (models written with and without derates);
+       the read-back is not recorded.
    * - G4
      - low
      - ECO 1 copied the whole fan-in cone of each of its 782 changed

@@ -72,8 +72,9 @@ instance pins as they stand.
 Sign-off gives a credit for the clock path that the reference register
 shares with the register at the port, which a view cannot carry, so a port
 reads up to that credit less slack at the instance pins than in the block's
-own timing, never more. Run views-02-readback gives the differences per
-port group, mode and corner.
+own timing, never more. The read-back of the 1.2 views at a top, which
+would give the differences per port group, mode and corner, has not been
+run.
 
 Floorplan and pins
 ------------------

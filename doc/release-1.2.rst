@@ -28,7 +28,7 @@ What changed
        delays, so they give the block's own slack on these paths at the
        instance pins. The exceptions on ``rst_n`` into its synchronizer end
        at its clear pins.
-     - run eco2-reset-bounds, sign-off's slack check, run views-02-readback
+     - run eco2-reset-bounds, sign-off's slack check
    * - F2. The clock insertion table of the integration notes was that of
        the first ECO layout.
      - ``make views`` writes ``handoff/views/expander_clocks.csv``, and the
@@ -74,10 +74,11 @@ For integration
 - The models' delay arcs carry no on-chip derate; their checks carry the
   block's. The top derates the delay arcs by 0.95 and 1.05 and leaves the
   checks as written (integration notes, On-chip variation).
-- The views were read back at a top of two instances in all five modes at
-  SS, TT and FF on 1.1's views (run views-02-readback); on 1.2 only the
-  output shift and the reset bound of the view SDCs changed, and the
-  read-back was not repeated.
+- The read-back of the views at a top in all five modes at SS, TT and FF
+  is open (README, open list). The output delays of the view SDCs now take
+  the reference register's arrival on the side at which sign-off captures
+  outputs, so that no port reads kinder in the views than in the block's
+  own timing.
 
 For test
 --------

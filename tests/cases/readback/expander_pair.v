@@ -1,10 +1,14 @@
-// Two expander instances with a daisy-chained TAP, for reading the hand-off views back.
+// Two expander instances with a shared reset register and a daisy-chained TAP, for reading the hand-off views back.
 module expander_pair (
-  clk,
-  rst_n,
-  apb_clk,
+  engine0_clk,
+  engine1_clk,
+  top_clk,
+  reset_request,
+  engine0_apb_clk,
+  engine1_apb_clk,
   apb_rst_n,
-  tap_tck,
+  engine0_tap_tck,
+  engine1_tap_tck,
   tap_trst_n,
   tap_tms,
   tap_tdi,
@@ -93,11 +97,18 @@ module expander_pair (
   engine1_scan_out
 );
 
-  input clk;
-  input rst_n;
-  input apb_clk;
+  // Each clock has a source port for each engine and one for the top's own
+  // registers, so that every clock pin has the driver and load of the
+  // block's own clock port.
+  input engine0_clk;
+  input engine1_clk;
+  input top_clk;
+  input reset_request;
+  input engine0_apb_clk;
+  input engine1_apb_clk;
   input apb_rst_n;
-  input tap_tck;
+  input engine0_tap_tck;
+  input engine1_tap_tck;
   input tap_trst_n;
   input tap_tms;
   input tap_tdi;
@@ -188,13 +199,41 @@ module expander_pair (
   output [23:0] engine1_scan_out;
 
   wire tap_link;
+  wire core_rst_n;
+  wire engine0_rst_n;
+  wire engine1_rst_n;
+  wire ready_capture_n;
+
+  // RESET REGISTER
+  DFFHQNx1_ASAP7_75t_R u_reset (
+    .CLK(top_clk),
+    .D(reset_request),
+    .QN(core_rst_n)
+  );
+
+  BUFx2_ASAP7_75t_R u_reset_buffer0 (
+    .A(core_rst_n),
+    .Y(engine0_rst_n)
+  );
+
+  BUFx2_ASAP7_75t_R u_reset_buffer1 (
+    .A(core_rst_n),
+    .Y(engine1_rst_n)
+  );
+
+  // NEIGHBOUR CAPTURE
+  DFFHQNx1_ASAP7_75t_R u_ready_capture (
+    .CLK(top_clk),
+    .D(engine1_launch_ready),
+    .QN(ready_capture_n)
+  );
 
   expander u_engine0 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .apb_clk(apb_clk),
+    .clk(engine0_clk),
+    .rst_n(engine0_rst_n),
+    .apb_clk(engine0_apb_clk),
     .apb_rst_n(apb_rst_n),
-    .tap_tck(tap_tck),
+    .tap_tck(engine0_tap_tck),
     .tap_trst_n(tap_trst_n),
     .tap_tms(tap_tms),
     .tap_tdi(tap_tdi),
@@ -244,11 +283,11 @@ module expander_pair (
   );
 
   expander u_engine1 (
-    .clk(clk),
-    .rst_n(rst_n),
-    .apb_clk(apb_clk),
+    .clk(engine1_clk),
+    .rst_n(engine1_rst_n),
+    .apb_clk(engine1_apb_clk),
     .apb_rst_n(apb_rst_n),
-    .tap_tck(tap_tck),
+    .tap_tck(engine1_tap_tck),
     .tap_trst_n(tap_trst_n),
     .tap_tms(tap_tms),
     .tap_tdi(tap_link),

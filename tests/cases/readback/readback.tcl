@@ -1,177 +1,207 @@
 set views $::env(VIEWS)
+set mode $::env(MODE)
 set corner $::env(CORNER)
 set here [file dirname [info script]]
 set kit $::env(FLOW_HOME)/platforms/asap7
-set failures {}
+set side model
+source $here/groups.tcl
+set_thread_count $::env(THREADS)
 
-# ABSTRACT
-read_lef $kit/lef/asap7_tech_1x_201209.lef
-read_lef $views/expander.lef
-set master [[ord::get_db] findMaster expander]
-set width [$master getWidth]
-set height [$master getHeight]
-
-# Expected sides and the order along each edge, west to east on the south
-# and north edges and south to north on the west edge.
-set plan {
-  south {dispatch0_valid dispatch0_ready dispatch0_data retire0_valid retire0_slot retire0_count
-         dispatch1_valid dispatch1_ready dispatch1_data retire1_valid retire1_slot retire1_count
-         dispatch2_valid dispatch2_ready dispatch2_data retire2_valid retire2_slot retire2_count
-         dispatch3_valid dispatch3_ready dispatch3_data retire3_valid retire3_slot retire3_count}
-  north {launch_valid launch_ready launch_data release_valid release_ready release_data}
-  west {scan_en scan_mode scan_in scan_out tap_tck tap_trst_n tap_tms tap_tdi tap_tdo clk rst_n
-        apb_clk apb_rst_n apb_sel apb_enable apb_write apb_addr apb_wdata apb_rdata apb_ready apb_slverr}
-}
-
-set obstructions [dict create]
-foreach box [$master getObstructions] {
-  dict lappend obstructions [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
-set position [dict create]
-set counts [dict create]
-foreach term [$master getMTerms] {
-  set name [$term getName]
-  set power [expr {[$term getSigType] in {POWER GROUND}}]
-  foreach pin [$term getMPins] {
-    foreach box [$pin getGeometry] {
-      set layer [[$box getTechLayer] getName]
-      set level [[$box getTechLayer] getRoutingLevel]
-      lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
-      if {$power} {
-        if {$level < 8} {
-          lappend failures "$name has a shape on $layer"
-        }
-        continue
-      }
-      if {$level < 1 || $level > 7} {
-        lappend failures "$name is on $layer"
-      }
-      if {$x0 == 0} {
-        set side west
-        set along $y0
-      } elseif {$x1 == $width} {
-        set side east
-        set along $y0
-      } elseif {$y0 == 0} {
-        set side south
-        set along $x0
-      } elseif {$y1 == $height} {
-        set side north
-        set along $x0
-      } else {
-        lappend failures "$name lies inside the block"
-        continue
-      }
-      dict set position $name [list $side $along]
-      dict incr counts "$side $layer"
-      foreach rect [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}] {
-        lassign $rect ox0 oy0 ox1 oy1
-        if {$ox0 <= $x1 && $ox1 >= $x0 && $oy0 <= $y1 && $oy1 >= $y0} {
-          lappend failures "$name is covered by an obstruction on $layer"
-          break
-        }
-      }
-    }
-  }
-}
-
-dict for {key count} $counts {
-  puts "pins: $key $count"
-}
-foreach layer {M8 M9} {
-  puts "obstruction: $layer [llength [expr {[dict exists $obstructions $layer] ? [dict get $obstructions $layer] : {}}]] rectangles"
-}
-
-dict for {side ports} $plan {
-  set last -1
-  set previous ""
-  foreach port $ports {
-    set bits [lsort -dictionary [dict keys $position "$port\\\[*"]]
-    if {![llength $bits]} {
-      set bits [list $port]
-    }
-    foreach bit $bits {
-      if {![dict exists $position $bit]} {
-        lappend failures "$bit is missing"
-        continue
-      }
-      lassign [dict get $position $bit] found along
-      if {$found ne $side} {
-        lappend failures "$bit is on the $found side, not the $side"
-      } elseif {$along <= $last} {
-        lappend failures "$bit comes before $previous on the $side side"
-      }
-      set last $along
-      set previous $bit
-      dict unset position $bit
-    }
-  }
-}
-dict for {bit place} $position {
-  lappend failures "$bit is not in the pin plan"
-}
-
-if {[llength $failures]} {
-  foreach failure [lrange $failures 0 19] {
-    puts "FAIL $failure"
-  }
-  error "abstract: [llength $failures] faults"
-}
-puts "abstract: every signal pin on its side in order, on M1 to M7, clear of obstructions"
-
-# TIMING
-# The block's SDC is applied at the ports of each engine, less the internal
-# pins and macro cells that the model has folded in. With DERATES=1 the
-# top keeps the on-chip derates, which then scale each arc of the model as a
-# whole, as they would at the chip's top.
-set keep_derates [expr {[info exists ::env(DERATES)] && $::env(DERATES) eq "1"}]
+# DESIGN
+# The top's own cells are the reset register with its two buffers and the
+# capture register on engine1's launch_ready.
 set kit_corner [dict get {slow SS typical TT fast FF} $corner]
-read_liberty $kit/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
+set lib_dir $kit/lib/NLDM
+read_lef $kit/lef/asap7_tech_1x_201209.lef
+read_lef $kit/lef/asap7sc7p5t_28_R_1x_220121a.lef
+read_lef $views/expander.lef
+read_liberty $lib_dir/asap7sc7p5t_INVBUF_RVT_${kit_corner}_nldm_220122.lib.gz
+read_liberty $lib_dir/asap7sc7p5t_SEQ_RVT_${kit_corner}_nldm_220123.lib
 read_liberty $views/expander_$corner.lib
 read_verilog $here/expander_pair.v
 link_design expander_pair
 
-set common {clk rst_n apb_clk apb_rst_n tap_tck tap_trst_n tap_tms tap_tdi tap_tdo scan_en scan_mode}
-set source [open $views/expander_func.sdc]
-foreach line [split [read $source] \n] {
-  if {$line eq "" || [string match #* $line] || [string match current_design* $line]
-      || [string match *get_pins* $line] || [string match *get_lib_cells* $line]
-      || (!$keep_derates && [string match set_timing_derate* $line])} continue
-  if {[regexp {^(.*)\[get_ports \{([^\}]+)\}\](.*)$} $line -> head names tail]} {
-    set mapped {}
-    foreach name $names {
-      if {$name in $common} {
-        lappend mapped $name
-      } else {
-        lappend mapped engine0_$name engine1_$name
-      }
-    }
-    set line "$head\[get_ports {$mapped}\]$tail"
+# PORTS AT THE TOP
+# Each engine's port is a top port with no wire between them, so the view
+# SDC applies there with its own drivers and loads, as at the block's ports.
+# rst_n is driven by the top's reset register, and its budget applies at the
+# engine's pin. The TAP is chained, so engine0 has the top's tap_tdi and
+# engine1 the top's tap_tdo.
+proc top_object {engine name} {
+  global shared_ports
+  if {$name eq "rst_n"} {
+    return [list pin u_$engine/rst_n]
   }
-  eval $line
+  if {$name eq "tap_tdi"} {
+    return [expr {$engine eq "engine0" ? [list port tap_tdi] : {}}]
+  }
+  if {$name eq "tap_tdo"} {
+    return [expr {$engine eq "engine1" ? [list port tap_tdo] : {}}]
+  }
+  if {$name in $shared_ports} {
+    return [expr {$engine eq "engine0" ? [list port $name] : {}}]
+  }
+  return [list port ${engine}_$name]
 }
+
+# The Tcl words that find the objects, or "" where the engine has none.
+proc top_query {engine names} {
+  set ports {}
+  set pins {}
+  foreach name $names {
+    set object [top_object $engine $name]
+    if {![llength $object]} continue
+    lassign $object kind found
+    lappend [expr {$kind eq "port" ? "ports" : "pins"}] $found
+  }
+  set parts {}
+  if {[llength $ports]} {
+    lappend parts "\[get_ports {$ports}\]"
+  }
+  if {[llength $pins]} {
+    lappend parts "\[get_pins {$pins}\]"
+  }
+  if {![llength $parts]} {
+    return ""
+  }
+  if {[llength $parts] == 1} {
+    return [lindex $parts 0]
+  }
+  return "\[concat [join $parts]\]"
+}
+
+# A line of the view SDC for one engine, or "" where it names none of the
+# engine's objects.
+proc engine_line {line engine} {
+  set result ""
+  set start 0
+  set named 0
+  set pattern {\[get_ports \{([^\}]*)\}\]}
+  while {[regexp -indices -start $start $pattern $line whole names]} {
+    lassign $whole from to
+    set query [top_query $engine [string range $line {*}$names]]
+    if {$query ne ""} {
+      incr named
+    }
+    append result [string range $line $start [expr {$from - 1}]] [expr {$query eq "" ? "\[list\]" : $query}]
+    set start [expr {$to + 1}]
+  }
+  append result [string range $line $start end]
+  expr {$named ? $result : ""}
+}
+
+# CONSTRAINTS
+# Case analysis on the block's own pins, and the derates of its SRAMs, are
+# already inside the model. Each clock is created once on its ports of both
+# engines, and core_clk on the top's own clock port too, which gets the
+# driver of clk.
+set source [open $views/expander_$mode.sdc]
+set lines [split [read $source] \n]
 close $source
 
-# PORT GROUPS
-set side [expr {$corner eq "fast" ? "min" : "max"}]
-set groups {
-  "launch in" -from {*_launch_valid *_launch_data[*]}
-  "launch out" -to {*_launch_ready}
-  "retire in" -from {*_retire*}
-  "dispatch in" -from {*_dispatch*_ready}
-  "dispatch out" -to {*_dispatch*_valid *_dispatch*_data[*]}
-  "release in" -from {*_release_ready}
-  "release out" -to {*_release_valid *_release_data[*]}
-}
-puts [format "%-14s %-8s %10s" group engine "slack ps"]
-foreach {group way patterns} $groups {
-  foreach engine {engine0 engine1} {
-    set ports [get_ports [lmap pattern $patterns { regsub {^\*} $pattern $engine }]]
-    set ends [find_timing_paths $way $ports -path_delay $side -group_path_count 1]
-    if {![llength $ends]} {
-      error "$group of $engine: no path"
+set reset_budget 0
+set derate_lines {}
+foreach line $lines {
+  if {$line eq "" || [string match #* $line] || [string match current_design* $line]
+      || [string match *get_pins* $line] || [string match *get_lib_cells* $line]} continue
+  if {[string match set_timing_derate* $line]} {
+    lappend derate_lines $line
+    continue
+  }
+  if {[string match set_driving_cell* $line]} {
+    regsub { rst_n\M} $line {} line
+    if {[regexp {[\{ ]clk[\} ]} $line]} {
+      eval [regsub {\[get_ports \{[^\}]*\}\]} $line {[get_ports top_clk]}]
     }
-    puts [format "%-14s %-8s %10.1f" $group $engine [expr {[[lindex $ends 0] slack] * 1e12}]]
+  }
+  if {[string match create_clock* $line]} {
+    regexp {\[get_ports \{(\w+)\}\]} $line -> name
+    set ports [list engine0_$name engine1_$name {*}[expr {$name eq "clk" ? "top_clk" : ""}]]
+    eval [regsub {\[get_ports \{\w+\}\]} $line "\[get_ports {$ports}\]"]
+    continue
+  }
+  if {[string match set_input_delay* $line] && [regexp {get_ports \{[^\}]*\mrst_n\M} $line]} {
+    set reset_budget 1
+  }
+  if {![string match *get_ports* $line]} {
+    eval $line
+    continue
+  }
+  foreach engine {engine0 engine1} {
+    set mapped [engine_line $line $engine]
+    if {$mapped ne ""} {
+      eval $mapped
+    }
   }
 }
+
+# A port without an input delay starts its paths at time 0 in the block's
+# own timing, which its exceptions rely on. The engines' rst_n pins get the
+# same unclocked start where the mode gives rst_n no budget.
+if {!$reset_budget} {
+  set_input_delay 0 [get_pins {u_engine0/rst_n u_engine1/rst_n}]
+}
+
+# RESULTS
+set target [open $::env(OUTPUT) w]
+
+# DERATES
+# The views' SDC carries the block's on-chip derates. They are timed three
+# ways: left out, as the chip's top applies them to every cell's delays, the
+# models' arcs included, and with the models' timing checks scaled as well.
+foreach derates {none delays checks} {
+  if {$derates eq "delays"} {
+    foreach line $derate_lines {
+      eval $line
+    }
+  }
+  if {$derates eq "checks"} {
+    set_timing_derate -cell_check -early 0.95 [get_cells {u_engine0 u_engine1}]
+    set_timing_derate -cell_check -late 1.05 [get_cells {u_engine0 u_engine1}]
+  }
+
+  # Paths to an engine's outputs start at its clock pins or at the top's
+  # inputs. Paths from rst_n stand in the reset groups alone, and the reset
+  # register's are the top's own.
+  foreach {group way names} $port_groups {
+    foreach engine {engine0 engine1} {
+      set query [top_query $engine $names]
+      if {$query eq ""} continue
+      set objects [eval list $query]
+      switch $group {
+        "core reset in" {
+          set arguments [list -from $objects -to [get_pins u_$engine/rst_n]]
+        }
+        "core reset out" {
+          set arguments [list -from $objects -to [get_ports -filter "direction == output" ${engine}_*]]
+        }
+        default {
+          set arguments [list -$way $objects]
+          if {$way eq "to"} {
+            set starts [get_pins [list u_$engine/clk u_$engine/apb_clk u_$engine/tap_tck]]
+            lappend arguments -from [concat [all_inputs -no_clocks] $starts]
+          }
+        }
+      }
+      foreach check {max min} {
+        result_line $target [list $group [dict get {max setup min hold} $check] $engine] [worst $arguments $check]
+      }
+    }
+  }
+
+  # TOP PATHS
+  # Paths of the top itself through the models' reset arcs: into each engine,
+  # and through engine1's launch_ready to the top's capture register.
+  foreach {group arguments} [list \
+      "reset register to engine0" [list -from [get_pins u_reset/CLK] -to [get_pins u_engine0/rst_n]] \
+      "reset register to engine1" [list -from [get_pins u_reset/CLK] -to [get_pins u_engine1/rst_n]] \
+      "reset register to capture" [list -from [get_pins u_reset/CLK] -through [get_pins u_engine1/rst_n] \
+                                     -to [get_pins u_ready_capture/D]] \
+      "tap link" [list -to [get_pins u_engine1/tap_tdi]]] {
+    foreach check {max min} {
+      result_line $target [list $group [dict get {max setup min hold} $check] top] [worst $arguments $check]
+    }
+  }
+}
+close $target
+puts "readback: model $mode $corner written to $::env(OUTPUT)"

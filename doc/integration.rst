@@ -59,22 +59,20 @@ empty folder give identical files.
 
 The block's port budgets count from the mean clock arrival at its port
 registers. A top that reads the models has no such register, so each SDC
-adds the arrival at the reference register to every port delay, on the side
-at which sign-off takes it: at inputs the late arrival at SS for ``-max``
-and the early one at FF for ``-min``, at outputs the early arrival at SS for
-``-max`` and the late one at FF for ``-min``. The bound from ``rst_n`` to
-the handshake outputs in func and mbist is shortened by the same arrival as
-those outputs, because sign-off takes the output delays off that bound
-without the reference register's latency. The SDC figures therefore count
-from the clock at the block's own clock pin, and can be applied at the
-instance pins as they stand.
+adds the arrival at the reference register to every port delay, as
+sign-off's timer takes it: the late arrival at SS for ``-max`` and the early
+one at FF for ``-min``, at inputs and at outputs alike (at an output the
+reference register stands on the capturing side, and that timer still
+counts setup from its late arrival and hold from its early one). The bound
+from ``rst_n`` to the handshake outputs in func and mbist is shortened by
+the same arrival as those outputs, because sign-off takes the output delays
+off that bound without the reference register's latency. The SDC figures
+therefore count from the clock at the block's own clock pin, and can be
+applied at the instance pins as they stand.
 
-Sign-off gives a credit for the clock path that the reference register
-shares with the register at the port, which a view cannot carry, so a port
-reads up to that credit less slack at the instance pins than in the block's
-own timing, never more. The read-back of the 1.2 views at a top, which
-would give the differences per port group, mode and corner, has not been
-run.
+Sign-off gives no credit for the clock path that the reference register
+shares with the register at a port, so the views carry none either. See
+Read-back below for how the views compare with the block's own timing.
 
 Floorplan and pins
 ------------------

@@ -32,11 +32,13 @@ write_sdc $work_dir/expander_$mode.sdc
 # The port budgets count from a register near the mean clock arrival, which
 # the constraints name as a reference pin. A top level sees only the block's
 # ports, so the arrival at that pin is folded into each budget instead, as
-# sign-off's timer takes it: at inputs the late arrival at SS for -max and
-# the early one at FF for -min, and at outputs, which it captures on the
-# other side, the early arrival at SS for -max and the late one at FF for
-# -min. Its credit for the clock path shared with the register at the port
-# has no place in a view, so every port reads up to that credit harder here.
+# sign-off's timer takes it: the late arrival at SS for -max and the early
+# one at FF for -min, at inputs and outputs alike. At an output, where the
+# reference register stands on the capturing side, that timer still counts
+# the setup budget from the register's late arrival and the hold budget from
+# its early one, with no credit for the clock path that the register shares
+# with the launching one (run views-02-readback; report_checks on launch_ready
+# at SS and FF of the layout of 1.2).
 #
 # A set_max_delay from an unclocked input to such outputs is shortened by the
 # same arrival. Sign-off's timer takes the output delay off that bound
@@ -111,7 +113,7 @@ foreach line [split $text \n] {
     set minimum [string match *-min* $options]
     set corner [expr {$minimum ? "fast" : "slow"}]
     set input [expr {$command eq "set_input_delay"}]
-    set side [expr {$minimum == $input ? "early" : "late"}]
+    set side [expr {$minimum ? "early" : "late"}]
     if {[regexp { -reference_pin \[get_pins \{([^\}]+)\}\]} $options match pin]} {
       set shift [reference_arrival $pin $clock $corner $side]
       set value [expr {$input ? $value + $shift : $value - $shift}]

@@ -214,3 +214,14 @@ late one at FF for ``-min``), where sign-off captures them, so that outputs
 no longer read kinder in the views. The reset bound follows the output
 shift: 704.7 ps in the func and mbist views of 1.2, with ``launch_ready``'s
 output delay at 329.7 ps, which leaves the same 340 ps for the gate.
+
+That change was taken back before the release run. Sign-off's timer
+(OpenROAD) counts an output's setup budget from the reference register's
+late arrival at SS and its hold budget from the early arrival at FF, the
+same sides as for inputs: ``report_checks -format full_clock_expanded``
+from ``u_intake.launch_ready`` to ``launch_ready`` on the layout of 1.2 shows
+the capture clock through the late cell delays at SS and the early ones at
+FF, with no reconvergence credit, as run views-02-readback had found on
+1.1. The views of 1.2 therefore fold the late SS arrival (344.1 ps) into
+``-max`` output delays again, ``launch_ready`` at 280.9 ps, and the reset
+bound is 655.9 ps, which leaves the same 340 ps for the gate.

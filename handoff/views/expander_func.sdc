@@ -24,21 +24,21 @@ set_input_delay 904.1 -clock [get_clocks {core_clk}] -max [get_ports {release_re
 set_input_delay 1024.1 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
 set_input_delay 49.0 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdi tap_tms tap_trst_n}]
 set_input_delay 8108.5 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_output_delay -78.1 -clock [get_clocks {apb_clk}] -min [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_output_delay 3879.1 -clock [get_clocks {apb_clk}] -max [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_output_delay -191.5 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
-set_output_delay 204.7 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
-set_output_delay 329.7 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
-set_output_delay 264.7 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
-set_output_delay -58.3 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
-set_output_delay 7910.3 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdo}]
+set_output_delay -66.0 -clock [get_clocks {apb_clk}] -min [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_output_delay 3854.8 -clock [get_clocks {apb_clk}] -max [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_output_delay -165.3 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
+set_output_delay 155.9 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
+set_output_delay 280.9 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
+set_output_delay 215.9 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
+set_output_delay -49.0 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
+set_output_delay 7891.5 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdo}]
 set_max_delay -ignore_clock_latency -from [get_clocks {apb_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {apb_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {tap_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_ports {apb_rst_n}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] -to [list [get_pins {u_core_reset.first$_DFF_PN0_/RESETN}] [get_pins {u_core_reset.second$_DFF_PN0_/RESETN}]] 1250.0000
-set_max_delay 704.7 -from [get_ports {rst_n}] -to [get_ports {dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid launch_ready release_valid}]
+set_max_delay 655.9 -from [get_ports {rst_n}] -to [get_ports {dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid launch_ready release_valid}]
 set_false_path -hold -from [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]] -to [get_clocks {core_clk}]
 set_false_path -hold -from [get_clocks {core_clk}] -to [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]]
 set_false_path -hold -from [get_ports {apb_rst_n}]

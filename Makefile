@@ -46,6 +46,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/backend.mk
 -include tests/checks.mk
+-include tests/readback.mk
 -include tests/handoff.mk
 -include tests/faults.mk
 -include tests/svf.mk

@@ -4,10 +4,10 @@
 # written from, under the block's own constraints of the same mode. Neither
 # the views nor the layout is built from here. Another release names its
 # own: make readback VIEWS=... READBACK_LAYOUT=... READBACK_SDC_DIR=...
-VIEWS ?= build/flow/views
-READBACK_LAYOUT ?= build/flow/eco
+VIEWS ?= $(VIEW_DIR)
+READBACK_LAYOUT ?= $(FLOW_DIR)/$(RELEASE_LAYOUT)
 READBACK_SPEF ?= $(READBACK_LAYOUT).spef
-READBACK_SDC_DIR ?= build/eco1/constraints
+READBACK_SDC_DIR ?= $(RELEASE_DIR)/constraints
 READBACK_DIR ?= build/readback
 READBACK_MODES ?= func shift capture mbist extest
 READBACK_CORNERS ?= slow typical fast

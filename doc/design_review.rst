@@ -495,13 +495,18 @@ in the build and the records.
      - The models apply the derates to their checks (setup, hold and pulse
        width) but not to their delay arcs, so the top derates the delay arcs
        by 0.95 and 1.05 and leaves the checks as written (integration notes,
-       On-chip variation). The read-back in all five modes at SS, TT and FF
-       against flat timing of the same layout is open: a first trial on the
-       1.1 views found outputs up to 21 ps kinder in the views than flat,
-       which led to the output shift on sign-off's capture side, and it was
-       not completed or repeated on 1.2.
-     - run eco2-reset-bounds (models written with and without derates);
-       the read-back is not recorded.
+       On-chip variation). The views of 1.1 and 1.2 were read back in all
+       five modes at SS, TT and FF against flat timing of the same layout by
+       sign-off's timer: clocked port groups agree within +2.7 and -28.2 ps
+       (tolerance +3.0 / -30.0 ps), and on 1.2 the ``rst_n`` bound to the
+       outputs within -6.7 ps. A trial on the router's timer had moved the
+       1.2 output delays to the early SS arrival; sign-off's timer counts
+       from the late one, and the change was taken back. Still failing, as
+       listed: the ``apb_rst_n`` bound (up to +108 ps), the core reset
+       synchronizer bound (pins a top cannot name), ``scan_in`` in func,
+       and the test-mode gaps of the functional models.
+     - runs eco2-reset-bounds (models with and without derates),
+       views-02-readback (1.1), views-03-readback (1.2).
    * - G4
      - low
      - ECO 1 copied the whole fan-in cone of each of its 782 changed

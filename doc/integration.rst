@@ -71,8 +71,8 @@ therefore count from the clock at the block's own clock pin, and can be
 applied at the instance pins as they stand.
 
 Sign-off gives no credit for the clock path that the reference register
-shares with the register at a port, so the views carry none either. See
-Read-back below for how the views compare with the block's own timing.
+shares with the register at a port, so the views carry none either.
+Read-back (below) gives how the views compare with the block's own timing.
 
 Floorplan and pins
 ------------------
@@ -202,6 +202,18 @@ the rule gives ``rst_n`` 250 ps after the late SS arrival at the reference
 register in the table below, and the views bound ``rst_n`` to the outputs by
 0.8 core periods less that arrival.
 
+The models hold the release of ``rst_n`` (its rise) by a setup and a hold
+check against ``clk``, taken from the clear pins of the core reset
+synchronizer with the block's clock insertion folded in. A reset register
+whose tree is balanced with the block's registers meets them. Clocked from
+the root of the tree, about 165 ps before the block's registers at FF, its
+hold reads -80 ps at FF (run views-03-readback). Sign-off leaves that
+removal check out of hold, because the synchronizer's two stages absorb a
+release near the edge, so a top that cannot balance the reset register may
+false-path the hold of the rise alone at the instance pins
+(``set_false_path -hold -rise_to [get_pins INST/rst_n]``). The fall of
+``rst_n`` stays a single-cycle path, setup and hold.
+
 ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
 functional operation and in memory BIST. The chip's clock trees must meet the
 instances' clock pins with the insertion below in mind, which the timing
@@ -268,7 +280,7 @@ the block into a check:
 - the clock to output arcs, the combinational arcs from ``rst_n`` and the
   clock tree arcs carry no derate.
 
-We wrote the SS model of the 1.1 layout twice in one session, with the
+The SS model of the 1.1 layout was written twice in one session, with the
 derates and without, and the same for the 1.0 layout in the other order
 (run eco2-reset-bounds). Every delay arc came out equal. With the derates,
 the setup and hold checks were 5.8 to 49.6 ps larger and the pulse widths
@@ -282,15 +294,41 @@ SRAMs' 10 % is not needed at the top. The clock arrivals that the views fold
 into their port delays are taken from a derated session, so they need no
 derate either.
 
-We read the views back at a top of two instances and compared each port
-group's worst slack with the flat sign-off (run views-01-readback). This was
-done on the views of the 1.0 layout (backend-03) and not repeated on the
-views of 1.1. With the derates of the block's SDC kept at the top on the
-delay arcs, no group is more than 9.4 ps optimistic, setup at SS or hold at
-FF. Setup at the output groups then reads 27 to 32 ps pessimistic, and hold
-at the launch inputs 27 ps pessimistic. Without the derates, hold at
-``launch_ready`` reads 15.0 ps optimistic. We ask the chip to keep 10 ps of
-setup margin at the block's inputs when it times with the models.
+Read-back
+---------
+
+The views of 1.2 were read at a top of two instances in all five modes at
+SS, TT and FF, with a reset register on ``clk`` driving both instances'
+``rst_n``, and each port group's worst slack was compared with flat timing
+of the same layout under the block's own constraints (run
+views-03-readback; the 1.1 views in views-02-readback, the 1.0 views in
+views-01-readback). With the delay arcs derated as above and the checks as
+written:
+
+- Every clocked port group agrees within +2.7 ps optimistic and 28.2 ps
+  pessimistic in every mode and corner, against a tolerance of +3.0 and
+  -30.0 ps. The most optimistic is the hold of ``tap_trst_n`` at SS; the
+  most pessimistic ``release_ready``, whose views are written from their
+  own extraction. The chip keeps 10 ps of setup margin at the block's
+  inputs when it times with the models.
+- The bound from ``rst_n`` to the handshake outputs agrees within 6.7 ps,
+  on the pessimistic side, at SS, TT and FF.
+- In func and mbist the bound of ``apb_rst_n`` (one period with
+  ``-ignore_clock_latency``) reads 59 to 108 ps more slack at the top than
+  in the block, because the model folds the clock insertion into the check
+  of ``apb_rst_n``; the release of ``apb_rst_n`` is synchronized inside the
+  block.
+- The bound of ``rst_n`` to the core reset synchronizer names pins inside
+  the block, which a top reading the models drops. The release of ``rst_n``
+  is then held by the models' checks (Clocks and resets).
+- In func the setup of ``scan_in`` is held by a crossing bound in the block
+  and reads 51 to 123 ps apart at the top; scan is off in func.
+- The models are those of the functional mode. In the test modes the reset
+  bypass, the wrapper's hold of the core and the free ``scan_en`` of
+  external test change paths that the models cannot show (the gaps listed
+  in the run). The chip times the test modes of the block flat, with
+  ``expander.v`` and ``expander.spef``, or takes the functional models with
+  those gaps; models of each test mode are not part of the hand-off.
 
 Rules the chip must keep
 ------------------------

@@ -28,7 +28,8 @@ What changed
        delays, so they give the block's own slack on these paths at the
        instance pins. The exceptions on ``rst_n`` into its synchronizer end
        at its clear pins.
-     - run eco2-reset-bounds, sign-off's slack check
+     - runs eco2-reset-bounds and views-03-readback, sign-off's slack
+       check
    * - F2. The clock insertion table of the integration notes was that of
        the first ECO layout.
      - ``make views`` writes ``handoff/views/expander_clocks.csv``, and the
@@ -74,11 +75,17 @@ For integration
 - The models' delay arcs carry no on-chip derate; their checks carry the
   block's. The top derates the delay arcs by 0.95 and 1.05 and leaves the
   checks as written (integration notes, On-chip variation).
-- The read-back of the views at a top in all five modes at SS, TT and FF
-  is open (README, open list). The output delays of the view SDCs now take
-  the reference register's arrival on the side at which sign-off captures
-  outputs, so that no port reads kinder in the views than in the block's
-  own timing.
+- The views were read back at a top of two instances in all five modes at
+  SS, TT and FF (run views-03-readback): every clocked port group agrees
+  with flat timing of the 1.2 layout within +2.7 and -28.2 ps, and the
+  ``rst_n`` bound to the outputs within -6.7 ps. The bounds of
+  ``apb_rst_n`` and of the core reset synchronizer, ``scan_in`` in func and
+  the test-mode gaps of the functional models fail as listed there and in
+  the integration notes (Read-back).
+- The models hold the release of ``rst_n`` by a hold check against ``clk``
+  that sign-off leaves out; with a reset register not balanced to the
+  block's insertion it reads -80 ps at FF. The integration notes give the
+  rule (Clocks and resets).
 
 For test
 --------

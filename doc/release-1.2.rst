@@ -107,10 +107,12 @@ Version 1.2 passes sign-off in the main tree: run eco2-signoff (commit
 ``05da1cc``, ``make signoff SIGNOFF_ARGS=--record``) gave ``SIGNOFF PASS
 expander_eco2: 31 passed; not applicable: antenna, levels, record``, and the
 project's own checks passed on its netlist and layout. The release run from
-a clean clone of commit ``4f4576c`` (run release-1.2, ``make -j3 signoff
+a clean clone of commit ``54c5bd8`` (run release-1.2b, ``make -j3 signoff
 SIGNOFF_ARGS=--release``) rebuilt the three layouts from an empty build
-folder and passed both start checks, but had not ended when these notes
-were committed, so 1.2 is not yet released.
+folder, passed both start checks and ended in ``SIGNOFF PASS expander_eco2:
+32 passed; not applicable: antenna, levels``, with the record and every
+project check passing, so 1.2 is released. A first attempt (release-1.2, on
+``4f4576c``) was ended by a session stop before its verdict.
 
 Targets
 -------

@@ -28,3 +28,5 @@ eco2-layout,metal-only ECO 2 on the layout of 1.1 (1 pin moved; 2 nets rerouted;
 eco2-signoff,whole sign-off of 1.2 with the record (SIGNOFF PASS; own checks pass),7.9,0.0,6.4,0,0,9404.5,69144
 eco1-tree-1.2,signoff/expander_eco1.toml on the tree of 4f4576c (lock design rebuilt frozen pass; equiv fails on ECO 2's outputs and two wrapper capture flops),,,,,,,
 release-1.2,release sign-off of 1.2 from a clean clone of 4f4576c with make -j3 (not ended when committed),,,,,,,
+views-03-readback,hand-off views of 1.2 read back at the two-engine top in five modes at SS TT FF (clocked groups +2.7/-28.2 ps; fails as listed on three bounds),,,,,,,
+release-1.2b,release sign-off of 1.2 from a clean clone of 54c5bd8 with make -j3 (SIGNOFF PASS; own checks pass),7.9,0.0,6.4,0,0,9404.5,69144

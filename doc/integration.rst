@@ -205,14 +205,17 @@ register in the table below, and the views bound ``rst_n`` to the outputs by
 The models hold the release of ``rst_n`` (its rise) by a setup and a hold
 check against ``clk``, taken from the clear pins of the core reset
 synchronizer with the block's clock insertion folded in. A reset register
-whose tree is balanced with the block's registers meets them. Clocked from
-the root of the tree, about 165 ps before the block's registers at FF, its
-hold reads -80 ps at FF (run views-03-readback). Sign-off leaves that
+whose tree is balanced with the block's registers meets them: clocked at the
+early FF arrival in the table below, its hold reads +84.1 ps at FF. Clocked
+from the root of the tree, about 165 ps earlier, it reads -80 ps at FF (run
+views-03-readback). Sign-off leaves that
 removal check out of hold, because the synchronizer's two stages absorb a
 release near the edge, so a top that cannot balance the reset register may
 false-path the hold of the rise alone at the instance pins
-(``set_false_path -hold -rise_to [get_pins INST/rst_n]``). The fall of
-``rst_n`` stays a single-cycle path, setup and hold.
+(``set_false_path -hold -rise_to [get_pins INST/rst_n]``); in the
+read-back this removed that check alone and left the paths through the
+models' arcs to a neighbour's register timed. The fall of ``rst_n`` stays a
+single-cycle path, setup and hold.
 
 ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
 functional operation and in memory BIST. The chip's clock trees must meet the

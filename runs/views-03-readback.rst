@@ -207,12 +207,28 @@ report it, and the 1.1 views give the same model. The check is the models'
 ``hold_rising`` of ``rst_n`` against ``clk``: the removal of the core reset
 synchronizer on the release of ``rst_n``, with the block's clock insertion
 folded in. The top's reset register here is clocked straight from the top's
-clock port, about 165 ps at FF before the block's registers; a reset
-register whose tree is balanced with the block's, as the integration notes
-ask, is clocked that much later, which by arithmetic (not run) leaves about
-+85 ps at FF. Sign-off excludes the removal of the synchronizer's clear pins
-from hold, because its two stages absorb a release near the edge. The
-integration notes now state both.
+clock port, about 165 ps at FF before the block's registers. Sign-off
+excludes the removal of the synchronizer's clear pins from hold, because its
+two stages absorb a release near the edge.
+
+Two top sessions of func at FF were run by hand with the ``TOP_EXTRA``
+hook of ``readback.tcl`` (same views, otherwise the same top)::
+
+   TOP_EXTRA='set_clock_latency 165.3 [get_pins u_reset/CLK]'
+   TOP_EXTRA='set_false_path -hold -rise_to [get_pins {u_engine0/rst_n u_engine1/rst_n}]'
+
+- With the reset register clocked at the early FF arrival of the block's
+  reference register (165.3 ps), as a balanced tree would clock it, the
+  hold at ``rst_n`` reads +84.1 ps (setup 1,066.7 ps), and the path through
+  engine1's ``launch_ready`` to the capture register keeps 805.3 ps of
+  setup and 343.5 ps of hold.
+- With the hold of the rise false-pathed at the two pins, the hold check at
+  ``rst_n`` is gone, its setup stays at 1,230.3 ps, and the reset
+  register's path through the models' arcs to the capture register keeps
+  its 968.8 ps of setup and 179.4 ps of hold: the exception leaves the fall
+  of ``rst_n`` timed.
+
+The integration notes state both ways.
 
 Bad inputs
 ----------
@@ -235,5 +251,4 @@ Not run or not checked:
 - The top has no routing and no tree; the abstract was checked for pins and
   obstructions only (``readback-abstract`` passed).
 - Per-mode models for the test modes (the gaps) were not written.
-- The hold at ``rst_n`` with a balanced reset register was not timed; the
-  +85 ps above is arithmetic.
+- The two probe sessions ran in func at FF only.

@@ -142,6 +142,13 @@ if {!$reset_budget} {
   set_input_delay 0 [get_pins {u_engine0/rst_n u_engine1/rst_n}]
 }
 
+# PROBES
+# TOP_EXTRA holds further constraints of the top, for a session run by hand
+# (a reset register balanced with the block, or a chip's exception).
+if {[info exists ::env(TOP_EXTRA)] && $::env(TOP_EXTRA) ne ""} {
+  eval $::env(TOP_EXTRA)
+}
+
 # RESULTS
 set target [open $::env(OUTPUT) w]
 

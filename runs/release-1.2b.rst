@@ -7,8 +7,8 @@ SIGNOFF_ARGS=--release`` ran there (3 hours on this machine, 04:22 to 07:21,
 flow steps at 8 threads, beside the read-back of run views-03-readback and a
 CI run). The first attempt, release-1.2 on ``4f4576c``, was ended by the
 stop of its session before its verdict; this run replaces it. Commits after
-``54c5bd8`` change documents, run records and the read-back's gap list,
-none of which the build or sign-off reads.
+``54c5bd8`` change documents, run records and the read-back's gap list
+and top script, none of which the build or sign-off reads.
 
 The build, from an empty folder:
 

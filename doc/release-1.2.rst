@@ -210,7 +210,12 @@ frozen. Its equivalence check fails on the six handshake outputs, which ECO
 ``release_valid`` output wrapper cells, whose RTL ECO 2 does not change;
 why the checker reports those two was not traced (the checks of 1.2,
 ``equiv`` against the new netlist and ``rtl`` against the RTL, pass on
-them). Its goals cannot be judged without the checks that were left out.
+them). A reading of the netlists found the fan-in cone of
+``u_wrap_launch_out.g_cell[0].u_cell.capture`` in 1.2, back to registers
+and ports, gate for gate that of 1.1, and the two synthesized netlists'
+functions for it equal (``launch_ready`` and the BIST hold with the
+functional reset, written once as OA222 and once as AO222 of the same
+terms), so the report does not come from a change of that register's logic. Its goals cannot be judged without the checks that were left out.
 
 .. code-block:: text
 

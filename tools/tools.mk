@@ -47,6 +47,13 @@ ECO2_SYNTH_NETLIST := $(ECO2_SYNTH_DIR)/expander.v
 $(ECO2_SYNTH_NETLIST): tools/synth.tcl $(ECO2_RTL_FILES) $(ECO2_SDC_FILES)
 	$(call synthesize,$(ECO2_SYNTH_DIR),$(ECO2_SDC),$(ECO2_RTL_FILES))
 
+# The triply patched RTL of version 1.3, with the same script and settings.
+ECO3_SYNTH_DIR := $(ECO3_DIR)/synth
+ECO3_SYNTH_NETLIST := $(ECO3_SYNTH_DIR)/expander.v
+
+$(ECO3_SYNTH_NETLIST): tools/synth.tcl $(ECO3_RTL_FILES) $(ECO3_SDC_FILES)
+	$(call synthesize,$(ECO3_SYNTH_DIR),$(ECO3_SDC),$(ECO3_RTL_FILES))
+
 # EQUIVALENCE
 # The checker refuses paths through symbolic links and inputs in its working
 # folder, so it runs in the real build folder with its inputs one level down.

@@ -156,7 +156,7 @@ typical-only views and are estimates.
      - 0 cells, 2 nets; base layers of 1.1 kept
    * - DRC, LVS, planted faults
      - clean, every fault caught
-     - clean, 12 of 12 (11 of 11)
+     - clean, 13 of 13 (11 of 11), run release-1.2b
    * - mutants, coverage
      - 26 of 30 and 14 of 20; 90 %
      - 28 of 30 and 19 of 20; 99.6 % lines, 95.8 % branches (same)

@@ -21,8 +21,12 @@ part about 90 of them at 4 jobs.
 The frozen check found 0 changes in base layers, ports, pins, pin order,
 outline, clock tree and placement against the 1.1 DEF. The goals give 0
 cells added, removed, resized and moved and 2 nets rerouted (at most 3).
-All 12 planted faults were caught, among them ``eco2_extest_open`` by the
-bench case ``extest_reset`` and ``eco2_port_gate`` by the reset pattern on
+The planted faults were caught; this record first said 12, but
+signoff/expander_eco2.toml has held 13 ``[[fault]]`` entries since it was
+written (ff86366), and run release-1.2b reads ``faults 13 of 13 items
+passed``. The excerpt above leaves out the faults line and this run's
+report is no longer at hand, so its own count was not read again. Among
+them, ``eco2_extest_open`` was caught by the bench case ``extest_reset`` and ``eco2_port_gate`` by the reset pattern on
 the final netlist (``SVF FAIL wrapper_extest_reset``). The project's checks
 that follow passed, each bad case failing as it should:
 

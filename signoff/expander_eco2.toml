@@ -15,10 +15,11 @@ keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree", "p
 reason = "ECO 2 moves pins between existing nets of the layout of 1.1 and changes nothing in the base layers"
 
 # SIZE OF THE ECO
-# Set from the patch before the layout run: it moves one pin and so touches
-# two nets, the one that the pin leaves and the one that it joins. No cell
-# changes. The routing session may have to free one fixed net beside the
-# moved pin.
+# Set from the patch: it moves one pin and so touches two nets, the one that
+# the pin leaves and the one that it joins. No cell changes. The routing
+# session may have to free one fixed net beside the moved pin. These goals
+# were committed after the layout run of ECO 2 and its picture of the two
+# routed nets (commits e324201 and 188428e, then ff86366), not ahead of it.
 [[goal]]
 figure = "cells_added"
 max = 0

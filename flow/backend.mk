@@ -63,8 +63,9 @@ $(FLOW_DIR)/7_eco_unrouted.def $(FLOW_DIR)/7_eco.guide $(FLOW_DIR)/7_eco_reroute
 # wires, or leaves violations, ends with status 3. The pin, the fixed nets in
 # the violations and the places of the violations are listed, and the next
 # pass routes again too the fixed nets beside the pin, those nets, and the
-# fixed nets near those places. $(call eco_route_passes,stem) runs the passes
-# on the stage's files build/flow/stem_*.
+# fixed nets near those places. $(call eco_route_passes,stem,settings) runs
+# the passes on the stage's files build/flow/stem_*, with the settings given
+# to the routing session's environment.
 ECO_ROUTE_PASSES := 12
 define eco_route_passes
 	rm -f $(FLOW_DIR)/$(1)_blocked.txt $(FLOW_DIR)/$(1)_conflicts.txt $(FLOW_DIR)/$(1)_crowded.txt \
@@ -72,7 +73,7 @@ define eco_route_passes
 	touch $(FLOW_DIR)/$(1)_blocked.txt $(FLOW_DIR)/$(1)_conflicts.txt $(FLOW_DIR)/$(1)_crowded.txt
 	for pass in $$(seq $(ECO_ROUTE_PASSES)); do \
 	  log=$(FLOW_DIR)/logs/$(1)_route_$$pass.log; status=0; \
-	  $(BACKEND_ENV) ECO_STEM=$(1) $(PNR) eco/eco_route.tcl > $$log 2>&1 || status=$$?; \
+	  $(BACKEND_ENV) ECO_STEM=$(1) $(2) $(PNR) eco/eco_route.tcl > $$log 2>&1 || status=$$?; \
 	  grep '^eco route:' $$log || true; \
 	  if [ $$status = 0 ]; then exit 0; fi; \
 	  if [ $$status != 3 ]; then tail -20 $$log; exit 1; fi; \
@@ -103,7 +104,7 @@ $(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.def scripts/gds_merge.py
 	  2>&1 | tee $(FLOW_DIR)/logs/$*_gds.log
 
 # SIGN-OFF LAYOUT
-# Sign-off reads the ECO's layout, the layout of 1.1. The links keep the date
+# Sign-off reads the release layout of the last ECO. The links keep the date
 # of their source.
 SIGNOFF_SOURCE := $(RELEASE_LAYOUT)
 signoff-layout: $(FLOW_DIR)/signoff.def
@@ -114,7 +115,7 @@ $(FLOW_DIR)/signoff.def $(FLOW_DIR)/signoff.gds &: $(FLOW_DIR)/$(SIGNOFF_SOURCE)
 
 signoff: signoff-layout views
 
-signoff-timing: signoff-layout $(MACRO_LIBS) eco2-sources
+signoff-timing: signoff-layout $(MACRO_LIBS) eco3-sources
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-timing
 
 # HAND-OFF VIEWS

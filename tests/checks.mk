@@ -27,9 +27,9 @@ SLVT_LIMIT_PCT := 28
 .NOTPARALLEL: checks checks-bad
 
 checks: check-vt-mix check-scan-shift check-reset-unknown check-bist check-extest check-svf \
-  check-floorplan-routed checks-bad
+  check-floorplan-routed check-trunk-spacing checks-bad
 checks-bad: check-vt-mix-bad check-scan-shift-bad check-reset-unknown-bad check-bist-bad check-extest-bad \
-  check-svf-bad check-svf-reset-bad check-floorplan-bad test-handoff-bad
+  check-svf-bad check-svf-reset-bad check-floorplan-bad test-handoff-bad check-trunk-spacing-bad
 
 # A bad-input run passes when its check fails with the check's own verdict,
 # not when the run cannot start. $(call expect_failure,log,verdict)

@@ -4,9 +4,11 @@
 Every changed endpoint is mended where its function differs. A pin takes an
 existing layout net that carries the wanted function; where none does, its
 driver is given other inputs of the layout, and where that fails too, the
-search goes one cell back along the new netlist. No cell is added, removed or
-resized, so an endpoint that needs another cell is reported and the patch
-fails.
+search goes one cell back along the new netlist. A register left open may be
+stored inverted, when its loader can give the inverse of its new next state
+and every other reader of its state can move to the other polarity. No cell
+is added, removed or resized, so an endpoint that needs another cell is
+reported and the patch fails.
 """
 import argparse
 import json
@@ -215,6 +217,7 @@ class Prover:
         self.send("(set-logic QF_UF)")
         self.symbols = {}
         self.count = 0
+        self.inverted = set()
 
     def send(self, text):
         self.process.stdin.write(text + "\n")
@@ -247,10 +250,14 @@ class Prover:
             cell = netlist.cells[master]
             function = cell["pins"][pin]["function"] or ""
             if cell["state"]:
+                # A register stored inverted in the layout holds the inverse of the new netlist's state.
+                flipped = tag != "n" and register_key(name) in self.inverted
                 if function in ("IQN", "!IQ"):
-                    symbol = f"(not {self.source(('state', register_key(name)))})"
+                    state = self.source(("state", register_key(name)))
+                    symbol = state if flipped else f"(not {state})"
                 elif function in ("IQ", "!IQN"):
-                    symbol = self.source(("state", register_key(name)))
+                    state = self.source(("state", register_key(name)))
+                    symbol = f"(not {state})" if flipped else state
                 else:
                     symbol = self.source(("out", register_key(name), pin))
                 self.symbols[(tag, current)] = symbol
@@ -317,6 +324,108 @@ def resimulate(layout, edits):
         if netlist.stateful(name):
             continue
         values.update(layout.output(name, overrides.get(name, {})))
+    layout.values = saved
+    return values
+
+
+# REGISTERS STORED INVERTED
+
+def repeater(netlist, name):
+    # The output net of a one-input buffer or inverter, and whether it inverts.
+    master, pins = netlist.instances[name]
+    cell = netlist.cells[master]
+    if cell["state"]:
+        return None
+    inputs = [pin for pin, info in cell["pins"].items() if info["direction"] != "output"]
+    outputs = [pin for pin, info in cell["pins"].items() if info["direction"] == "output"]
+    if len(inputs) != 1 or len(outputs) != 1 or outputs[0] not in pins:
+        return None
+    function = re.sub(r"[\s()]", "", cell["pins"][outputs[0]]["function"] or "")
+    if function in (inputs[0], "!" + inputs[0]):
+        return pins[outputs[0]], function.startswith("!")
+    return None
+
+
+def polarity_nets(netlist, name):
+    # Nets that carry a register's state (True) or its inverse (False), from
+    # its own outputs through buffers and inverters.
+    master, pins = netlist.instances[name]
+    cell = netlist.cells[master]
+    sense = {}
+    for pin, net in pins.items():
+        function = cell["pins"][pin]["function"]
+        if function in ("IQ", "!IQN"):
+            sense[net] = True
+        elif function in ("IQN", "!IQ"):
+            sense[net] = False
+    stack = list(sense)
+    while stack:
+        net = stack.pop()
+        for load, _ in netlist.loads.get(net, []):
+            chain = repeater(netlist, load)
+            if chain and chain[0] not in sense:
+                sense[chain[0]] = sense[net] != chain[1]
+                stack.append(chain[0])
+    return sense
+
+
+def inversion_refusal(netlist, name, sense):
+    master, pins = netlist.instances[name]
+    cell = netlist.cells[master]
+    inputs = sorted(pin for pin, info in cell["pins"].items() if info["direction"] != "output" and not info["clock"])
+    if {"SE", "SI"} & set(inputs) or any(pin == "SI" for net in sense for _, pin in netlist.loads.get(net, [])):
+        return f"{master} is on a scan chain"
+    if inputs != ["D"]:
+        return f"{master} has a reset or set ({', '.join(pin for pin in inputs if pin != 'D')})"
+    if len(set(sense.values())) < 2:
+        return "only one polarity of its state exists as a net"
+    if any(net in netlist.outputs for net in sense):
+        return "its state drives an output port"
+    return None
+
+
+def polarity_readers(netlist, sense):
+    # Pins on the polarity nets, other than the buffers and inverters between them.
+    readers = []
+    for net in sorted(sense):
+        for load, pin in netlist.loads.get(net, []):
+            chain = repeater(netlist, load)
+            if not (chain and chain[0] in sense):
+                readers.append((load, pin, net))
+    return readers
+
+
+def reached(layout, name, pin):
+    # Endpoints that a pin reaches through combinational cells.
+    netlist = layout.netlist
+    if netlist.stateful(name):
+        return {f"{register_key(name)}/{pin}"}
+    found = set()
+    for cell in layout.fanout(name) | {name}:
+        master, pins = netlist.instances[cell]
+        for output, net in pins.items():
+            if netlist.cells[master]["pins"][output]["direction"] != "output":
+                continue
+            if net in netlist.outputs:
+                found.add("port:" + net)
+            for load, load_pin in netlist.loads.get(net, []):
+                if netlist.stateful(load) and not netlist.cells[netlist.instances[load][0]]["pins"][load_pin]["clock"]:
+                    found.add(f"{register_key(load)}/{load_pin}")
+    return found
+
+
+def flip(layout, name):
+    # The layout's patterns with the register holding the inverse of its state.
+    netlist = layout.netlist
+    master, pins = netlist.instances[name]
+    values = dict(layout.values)
+    for pin, net in pins.items():
+        if netlist.cells[master]["pins"][pin]["direction"] == "output":
+            values[net] ^= MASK
+    saved = layout.values
+    layout.values = values
+    for cell in sorted(layout.fanout(name), key=lambda cell: layout.order.get(cell, -1)):
+        values.update(layout.output(cell, {}))
     layout.values = saved
     return values
 
@@ -392,6 +501,11 @@ def main():
         instance, pin, _ = point
         return pin if instance is None else pins_of(instance)[pin]
 
+    inverted_points = set()
+
+    def expected(key):
+        return new_points[key][2] ^ (MASK if key in inverted_points else 0)
+
     def proved(trial, keys):
         if not keys:
             return False
@@ -410,6 +524,8 @@ def main():
         patched = PatchedDrivers(netlist, trial)
         for key in keys:
             first = prover.net("n", new, new_pins, endpoint_net(new, new_points[key], new_pins))
+            if key in inverted_points:
+                first = f"(not {first})"
             second = prover.net(tag, patched, patched_pins, endpoint_net(patched, layout_points[key], patched_pins))
             if not prover.equal(first, second):
                 print(f"eco_rewire: a way for {key} holds on the patterns and fails the proof")
@@ -453,10 +569,88 @@ def main():
             break
         open_points = [key for key in open_points if key not in mended]
 
+    # REGISTERS STORED INVERTED
+    # A register left open is tried inverted: the patterns are those of the
+    # layout with its state flipped, every reader of its state that reaches
+    # another endpoint moves to a net of the other polarity, and its loader is
+    # searched for the inverse of the new next state. Readers that reach only
+    # the register's own input are part of the loader and are left to that
+    # search, because the two inversions cancel there.
+    inverted = []
+    refused = []
+    for key in list(unmended):
+        name, pin, _ = layout_points[key]
+        if name is None or pin != "D" or not netlist.stateful(name):
+            continue
+        sense = polarity_nets(netlist, name)
+        reason = inversion_refusal(netlist, name, sense)
+        readers = []
+        moves = {}
+        flipped = flip(layout, name) if reason is None else None
+        saved = layout.values
+        layout.values = flipped or saved
+        for reader, reader_pin, net in polarity_readers(netlist, sense) if reason is None else []:
+            reach = reached(layout, reader, reader_pin)
+            entry = {"cell": reader, "master": netlist.instances[reader][0], "pin": reader_pin, "net": net,
+                     "endpoints": sorted(reach)}
+            if reach <= {key}:
+                entry["mended"] = "in the loader" if reach else "reaches no endpoint"
+            else:
+                others = sorted((other for other, level in sense.items()
+                                 if level != sense[net] and netlist.driver.get(other, ("",))[0] != reader),
+                                key=lambda other: (layout.distance(other, reader), other))
+                if not others:
+                    reason = f"{reader}/{reader_pin} has no net of the other polarity"
+                    break
+                moves[(reader, reader_pin)] = others[0]
+                entry["mended"] = "moved to the other polarity"
+                entry["to"] = others[0]
+            readers.append(entry)
+        taken = None
+        if reason is None:
+            inverted_points.add(key)
+            prover.inverted.add(register_key(name))
+            trial = dict(edits)
+            trial.update(moves)
+            layout.values = resimulate(layout, trial)
+            found = search.mend(name, "D", expected(key), MASK, SEARCH_DEPTH)
+            layout.values = flipped
+            checked = sorted(set().union({key}, *(entry["endpoints"] for entry in readers)) & set(new_points))
+            for way in sorted({tuple(sorted(set(way))) for way in found}, key=cost):
+                attempt = dict(trial)
+                attempt.update({(cell, cell_pin): net for cell, cell_pin, net in way})
+                points = endpoints(netlist, resimulate(layout, attempt), args.skip_ports)
+                if any(points[other][2] != expected(other) for other in new_points
+                       if other == key or other not in unmended):
+                    continue
+                if proved(attempt, checked):
+                    taken = way
+                    edits = attempt
+                    break
+            if taken is None:
+                reason = "its loader cannot give the inverse of the new next state by moving pins"
+                inverted_points.discard(key)
+                prover.inverted.discard(register_key(name))
+        if taken is None:
+            layout.values = saved
+            refused.append({"register": register_key(name), "reason": reason})
+            print(f"eco_rewire: {key}: not stored inverted, {reason}")
+            continue
+        unmended.remove(key)
+        inverted.append({"register": register_key(name), "master": netlist.instances[name][0],
+                         "loader": [{"cell": cell, "pin": cell_pin, "to": net} for cell, cell_pin, net in taken],
+                         "readers": readers})
+        print(f"eco_rewire: {key}: stored inverted, " +
+              ", ".join(f"{cell}/{cell_pin} -> {net}" for (cell, cell_pin), net in sorted(moves.items())) +
+              (", " if moves and taken else "") + ", ".join(f"{cell}/{cell_pin} -> {net}" for cell, cell_pin, net in taken))
+        for entry in readers:
+            print(f"eco_rewire:   reader {entry['cell']}/{entry['pin']} on {entry['net']}: {entry['mended']}" +
+                  (f" {entry['to']}" if "to" in entry else "") + f" ({', '.join(entry['endpoints']) or 'none'})")
+
     # Every endpoint, changed or not, must now match the new netlist.
     values = resimulate(layout, edits)
     patched_points = endpoints(netlist, values, args.skip_ports)
-    wrong = sorted(key for key, point in new_points.items() if patched_points[key][2] != point[2])
+    wrong = sorted(key for key in new_points if patched_points[key][2] != expected(key))
     touched = set()
     for (name, pin), net in edits.items():
         touched.add(netlist.instances[name][1][pin])
@@ -478,6 +672,8 @@ def main():
             old_net = netlist.instances[name][1][pin]
             handle.write(f"# {netlist.instances[name][0]} {name}/{pin} from {old_net}\n")
             handle.write(f"eco_rewire {tcl_name(name)} {pin} {tcl_name(net)}\n")
+        for entry in inverted:
+            handle.write(f"# {entry['register']} holds the inverse of its state from here on\n")
 
     if args.netlist:
         write_netlist(netlist, args.netlist, type("Empty", (), {"cells": []})(),
@@ -494,6 +690,10 @@ def main():
         "nets_touched": sorted(touched),
         "patterns": MASK.bit_length(),
     }
+    if inverted:
+        report["registers_stored_inverted"] = inverted
+    if refused:
+        report["registers_not_inverted"] = refused
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1)
         handle.write("\n")

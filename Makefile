@@ -32,15 +32,24 @@ ECO2_BENCH := $(ECO2_DIR)/tb/expander_tb.sv
 ECO2_SDC_FILES := $(ECO_SDC_FILES:$(ECO_DIR)/%=$(ECO2_DIR)/%)
 ECO2_SDC := $(ECO2_DIR)/constraints/func.sdc
 
+# VERSION 1.3
+# Version 1.3 is the routed database of 1.2 with the metal-only ECO 3, whose
+# patches apply to the copies of 1.2 under build/eco3.
+ECO3_DIR := build/eco3
+ECO3_RTL_FILES := $(RTL_FILES:%=$(ECO3_DIR)/%)
+ECO3_BENCH := $(ECO3_DIR)/tb/expander_tb.sv
+ECO3_SDC_FILES := $(ECO_SDC_FILES:$(ECO_DIR)/%=$(ECO3_DIR)/%)
+ECO3_SDC := $(ECO3_DIR)/constraints/func.sdc
+
 # RELEASE
 # Sign-off, the views, the test hand-off and the project's checks read the
-# layout of 1.2 with its RTL and constraints.
-RELEASE_LAYOUT := eco2
-RELEASE_DIR := $(ECO2_DIR)
-RELEASE_RTL_FILES := $(ECO2_RTL_FILES)
-RELEASE_SDC := $(ECO2_SDC)
-RELEASE_SDC_FILES := $(ECO2_SDC_FILES)
-SIGNOFF_CONFIG := signoff/expander_eco2.toml
+# layout of 1.3 with its RTL and constraints.
+RELEASE_LAYOUT := eco3
+RELEASE_DIR := $(ECO3_DIR)
+RELEASE_RTL_FILES := $(ECO3_RTL_FILES)
+RELEASE_SDC := $(ECO3_SDC)
+RELEASE_SDC_FILES := $(ECO3_SDC_FILES)
+SIGNOFF_CONFIG := signoff/expander_eco3.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -49,9 +58,11 @@ include tools/tools.mk
 -include tests/readback.mk
 -include tests/handoff.mk
 -include tests/faults.mk
+-include tests/trunk_spacing.mk
 -include tests/svf.mk
 -include eco/eco1.mk
 -include eco/eco2.mk
+-include eco/eco3.mk
 
 # SYNTHESIS AND EQUIVALENCE
 .PHONY: synth eq eq-placed eq-final
@@ -91,11 +102,11 @@ macro-libs: $(MACRO_LIBS)
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
-signoff-design: eco2-sources
+signoff-design: eco3-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design -j 4
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
-signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco2-sources
+signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco3-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j 4
 
 # The whole sign-off from a clean checkout: every result is rebuilt up to the
@@ -103,16 +114,16 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco2-sources
 # checks run. Both run even when the first fails, and the target fails if
 # either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(MACRO_LIBS) eco2-sources $(ECO2_SYNTH_NETLIST) eco2-start-check
+signoff: $(MACRO_LIBS) eco3-sources $(ECO3_SYNTH_NETLIST) eco2-start-check eco3-start-check
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # CI
 # Every landing: the model's tests, the sign-off command's source checks of
-# 1.2 (the lock, and the patched RTL and bench with mutants and coverage),
+# 1.3 (the lock, and the patched RTL and bench with mutants and coverage),
 # the frozen flow through placement with its floorplan rules (and their
 # failing case), equivalence of the placed netlist, and the constraints of
-# every mode of 1.2 on its synthesized netlist. Each step runs even when an
+# every mode of 1.3 on its synthesized netlist. Each step runs even when an
 # earlier one fails, and the last line counts them.
 CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
@@ -121,14 +132,14 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 ci-model:
 	python3 -m pytest -q model
 
-ci-signoff: eco2-sources
+ci-signoff: eco3-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j 4
 
-# The constraints of 1.2 are judged on its synthesized netlist, which holds
+# The constraints of 1.3 are judged on its synthesized netlist, which holds
 # the port gates that the reset-to-output paths run through; the placed
 # design of 1.0 has no such path.
-ci-early: $(ECO2_SYNTH_NETLIST) $(MACRO_LIBS) eco2-sources
-	signoff run $(SIGNOFF_CONFIG) --early $(ECO2_SYNTH_NETLIST) --out build/signoff-early -j 4
+ci-early: $(ECO3_SYNTH_NETLIST) $(MACRO_LIBS) eco3-sources
+	signoff run $(SIGNOFF_CONFIG) --early $(ECO3_SYNTH_NETLIST) --out build/signoff-early -j 4
 
 ci:
 	@mkdir -p build/ci

@@ -1,34 +1,28 @@
 --- a/tb/expander_tb.sv
 +++ b/tb/expander_tb.sv
-@@ -22,7 +22,8 @@
-   localparam int MODE_INTEST = 1;
+@@ -23,6 +23,7 @@
    localparam int MODE_EXTEST = 2;
  
--  localparam logic [31:0] IDCODE_1_1 = 32'h2000_1001;  // version 2, part 0001
-+  localparam logic [31:0] IDCODE_1_3 = 32'h3000_1001;  // version 3, part 0001
-+  localparam logic [31:0] IDCODE_WALK [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5, 32'h3000_1001};
+   localparam logic [31:0] IDCODE_1_1 = 32'h2000_1001;  // version 2, part 0001
++  localparam logic [31:0] IDCODE_WALK [4] = '{32'hFFFF_FFFF, 32'h0000_0000, 32'h5A5A_A5A5, 32'hA5A5_5A5A};
    localparam logic [3:0]  WRAPPER_EXTEST_CODE = 4'b1001;
  
    localparam int READY_LOW = 0;
-@@ -3023,9 +3024,10 @@
-     end
-   endtask
- 
--  // RUN 14: IDCODE OF VERSION 1.1
-+  // RUN 14: IDCODE OF VERSION 1.3
+@@ -3026,6 +3027,7 @@
+   // RUN 14: IDCODE OF VERSION 1.1
    task automatic test_idcode();
      logic [31:0] value;
 +    logic [31:0] passed;
      watchdog_ns = 10000.0;
      start_run();
      tap_reset_by_trst();
-@@ -3039,11 +3041,42 @@
+@@ -3039,6 +3041,36 @@
      tap_reset_by_tms();
      tap_shift_dr(32, 32'h0, value);
      check_idcode(value, "after Test-Logic-Reset by TMS");
 +
-+    // The version field is stored inverted in the layout of 1.3, so every
-+    // bit of a word shifted in must come out unchanged 32 cycles later.
++    // Every bit of a word shifted in must come out unchanged 32 cycles later,
++    // so that a register stored inverted in a metal change is caught.
 +    foreach (IDCODE_WALK[index]) begin
 +      tap_pass_dr(IDCODE_WALK[index], value, passed);
 +      check_idcode(value, "capture ahead of a pass-through");
@@ -36,7 +30,6 @@
 +        fail($sformatf("IDCODE register passed %h for %h", passed, IDCODE_WALK[index]));
 +    end
 +  endtask
-+
 +
 +  // One Capture-DR, 64 shifts and one Update-DR: the first 32 bits out are the
 +  // captured word, the next 32 are data_in delayed by the register.
@@ -60,10 +53,3 @@
    endtask
  
    function automatic void check_idcode(logic [31:0] value, string what);
--    if (value !== IDCODE_1_1)
--      fail($sformatf("%s: IDCODE %h (version %0d), expected %h (version 2)", what, value, value[31:28], IDCODE_1_1));
-+    if (value !== IDCODE_1_3)
-+      fail($sformatf("%s: IDCODE %h (version %0d), expected %h (version 3)", what, value, value[31:28], IDCODE_1_3));
-   endfunction
- 
-   // RUN 15: PORT GATES IN EXTERNAL TEST

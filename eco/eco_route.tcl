@@ -199,16 +199,84 @@ proc blocks_pin {shapes} {
   return 0
 }
 
+# TRUNK SPACING
+# Special shapes carry no non-default rule, so the router keeps only the
+# default spacing to a held trunk. With ECO_TRUNK_SPACING set, each held
+# clock_trunk wire in its layer's direction gets a blockage on the track on
+# either side, longer than the wire by the rule's extra spacing at each end.
+# A blockage stands one database unit off the track edge that faces the
+# trunk, to keep out of the trunk's own end-of-line keep-out. Wider trunk
+# shapes would count as wide metal, which the kit's spacing table keeps two
+# tracks away on M4 to M7, and boxes of the trunk's own net break its width
+# and end-of-line rules beside its vias. Only the touched nets' wiring is
+# spliced back, so the blockages never reach the layout. Off by default,
+# which keeps ECO 1 and ECO 2 as released.
+set trunk_spacing [expr {[info exists ::env(ECO_TRUNK_SPACING)] && $::env(ECO_TRUNK_SPACING)}]
+set trunk_rule NULL
+set trunk_blockages 0
+set trunk_layers {}
+if {$trunk_spacing} {
+  set trunk_rule [$block findNonDefaultRule clock_trunk]
+  if {$trunk_rule eq "NULL"} {
+    error "eco route: the layout has no clock_trunk rule"
+  }
+  set tech [ord::get_db_tech]
+  lassign $signal_layers bottom_layer top_layer
+  set lowest [[$tech findLayer $bottom_layer] getRoutingLevel]
+  set highest [[$tech findLayer $top_layer] getRoutingLevel]
+  foreach layer [$tech getLayers] {
+    set level [$layer getRoutingLevel]
+    if {$level >= $lowest && $level <= $highest && [$trunk_rule getLayerRule $layer] ne "NULL"} {
+      lappend trunk_layers $layer
+    }
+  }
+  set die [$block getDieArea]
+}
+
+proc block_beside_trunk {layer x0 y0 x1 y1} {
+  set extra [expr {[[$::trunk_rule getLayerRule $layer] getSpacing] - [$layer getSpacing]}]
+  if {[$layer getDirection] eq "HORIZONTAL" && $x1 - $x0 > $y1 - $y0} {
+    set pitch [$layer getPitchY]
+    set a [expr {$x0 - $extra}]
+    set c [expr {$x1 + $extra}]
+    set boxes [list [list $a [expr {$y0 - $pitch}] $c [expr {$y1 - $pitch - 1}]] \
+      [list $a [expr {$y0 + $pitch + 1}] $c [expr {$y1 + $pitch}]]]
+  } elseif {[$layer getDirection] eq "VERTICAL" && $y1 - $y0 > $x1 - $x0} {
+    set pitch [$layer getPitchX]
+    set b [expr {$y0 - $extra}]
+    set d [expr {$y1 + $extra}]
+    set boxes [list [list [expr {$x0 - $pitch}] $b [expr {$x1 - $pitch - 1}] $d] \
+      [list [expr {$x0 + $pitch + 1}] $b [expr {$x1 + $pitch}] $d]]
+  } else {
+    return
+  }
+  foreach box $boxes {
+    lassign $box a b c d
+    set a [expr {max($a, [$::die xMin])}]
+    set b [expr {max($b, [$::die yMin])}]
+    set c [expr {min($c, [$::die xMax])}]
+    set d [expr {min($d, [$::die yMax])}]
+    if {$a < $c && $b < $d} {
+      odb::dbObstruction_create $::block $layer $a $b $c $d
+      incr ::trunk_blockages
+    }
+  }
+}
+
 # Each shape becomes a special box of the same layer, rectangle or via and
 # place.
 proc hold_as_special {net wire shapes} {
   set swire [odb::dbSWire_create $net ROUTED]
+  set trunk [expr {$::trunk_spacing && [$net getNonDefaultRule] eq $::trunk_rule}]
   foreach item $shapes {
     lassign $item kind object bottom xy place
     if {$kind eq "via"} {
       odb::dbSBox_create $swire $object {*}$xy NONE
     } else {
       odb::dbSBox_create $swire $object {*}$place NONE
+      if {$trunk && $object in $::trunk_layers} {
+        block_beside_trunk $object {*}$place
+      }
     }
   }
   odb::dbWire_destroy $wire
@@ -250,6 +318,15 @@ puts "eco route: $held nets held as $boxes fixed shapes, $to_route touched nets 
   or in $crowded crowded places to route"
 if {$to_route != [dict size $touched]} {
   error "eco route: [dict size $touched] touched nets listed, $to_route found"
+}
+if {$trunk_spacing} {
+  set ruled 0
+  dict for {name flag} $touched {
+    if {[[$block findNet $name] getNonDefaultRule] eq $trunk_rule} {
+      incr ruled
+    }
+  }
+  puts "eco route: $trunk_blockages blockages hold the trunk spacing, $ruled touched nets under clock_trunk"
 }
 set listing [open ${stem}_released.txt w]
 puts $listing [join [lsort $released] \n]
@@ -296,28 +373,52 @@ if {[catch {detailed_route -output_drc ${stem}_drc.rpt -bottom_routing_layer $bo
 }
 # Violations left: the fixed nets among their sources are listed, and the pass
 # ends for the make rule to run the next one.
+# With the trunk spacing on, a violation between a blockage and held shapes
+# alone is left out, since neither reaches the layout.
+proc blockage_only {sources} {
+  if {!$::trunk_spacing || [lsearch -glob $sources obstruction:*] < 0} {
+    return 0
+  }
+  foreach source $sources {
+    if {[regexp {^net:(.+)$} $source -> name] && ![[$::block findNet $name] isSpecial]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc violation_nets {report} {
   set nets [dict create]
   set violations 0
   set places {}
   set units [$::block getDbUnitsPerMicron]
   set listing [open $report]
+  set skipped 0
   while {[gets $listing line] >= 0} {
     if {[string match "violation type:*" $line]} {
       incr violations
     }
-    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
-      lappend places [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
-    }
     if {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      if {[blockage_only $sources]} {
+        incr violations -1
+        incr skipped
+        gets $listing line
+        continue
+      }
       foreach source $sources {
         if {[regexp {^net:(.+)$} $source -> name]} {
           dict set nets $name 1
         }
       }
     }
+    if {[regexp {bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1 layer]} {
+      lappend places [list $layer {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $units)}}]]
+    }
   }
   close $listing
+  if {$skipped} {
+    puts "eco route: $skipped violations between trunk blockages and held shapes left out"
+  }
   list $violations [dict keys $nets] $places
 }
 

@@ -46,7 +46,7 @@ $(ECO3_DIR)/patch/proved: $(ECO3_PATCH) $(ECO3_SYNTH_NETLIST)
 ECO3_SPACING_DIR := $(ECO3_DIR)/spacing
 ECO3_ROUTE_NETS := $(ECO3_SPACING_DIR)/route.txt
 ECO3_TAPER_NETS := $(ECO3_SPACING_DIR)/taper.txt
-spacing_nets = python3 -c 'import csv, sys; print("".join(f"{row[\"net\"]} {sys.argv[2]}\n" for row in csv.DictReader(open(sys.argv[1])) if row["reroute"] and row["reroute"].split()[-1] == sys.argv[2]), end="")'
+spacing_nets = python3 -c 'import csv, sys; print("".join(row["net"] + " " + sys.argv[2] + "\n" for row in csv.DictReader(open(sys.argv[1])) if row["reroute"].split()[-1:] == sys.argv[2:3]), end="")'
 
 $(ECO3_ROUTE_NETS) $(ECO3_TAPER_NETS) &: scripts/check_trunk_spacing.py scripts/trunk_taper_restore.py \
   $(FLOW_DIR)/eco2.def $(FLOW_DIR)/final.def eco/eco3_nets.txt

@@ -7,9 +7,9 @@ eight instances and what each instance expects of its neighbours. Unless a
 figure names another source, it comes from the layout of version 1.1, which
 is the routed layout of 1.0 (run backend-03) with ECO 1 applied, and from
 the views, test files and checks rebuilt from it. The power and IR figures
-and the read-back of the views at a top (run views-01-readback) were not
-repeated on 1.1, and are marked below as figures of the 1.0 layout
-(backend-03).
+were not repeated on 1.1, and are marked below as figures of the 1.0 layout
+(backend-03). The clock arrivals and the read-back of the views are those of
+the 1.2 layout with sign-off's parasitics (run views-04-readback).
 
 Hand-off views
 --------------
@@ -19,7 +19,9 @@ Hand-off views
 ``handoff/views``, where they are committed. Each file but the clock table,
 a plain CSV, names the target that wrote it on its first line, and sign-off
 checks that the committed copies equal the built ones. Two runs from an
-empty folder give identical files.
+empty folder give identical files. The views are timed with the parasitics
+that sign-off extracts from the same layout (``make view-parasitics``), so
+that the models, the netlist's SPEF and sign-off agree on every wire.
 
 .. list-table::
    :header-rows: 1
@@ -41,34 +43,74 @@ empty folder give identical files.
        carry no on-chip derate, and their checks carry the block's (see
        On-chip variation). Table points that linear interpolation reproduces
        are dropped, so that no value moves by more than 0.5 ps.
-   * - ``expander_func.sdc``, ``expander_shift.sdc``,
-       ``expander_capture.sdc``, ``expander_mbist.sdc``,
-       ``expander_extest.sdc``
-     - Constraints of each mode on the block's ports: clocks, port budgets,
-       loads, drivers, crossing and reset bounds, derates and the mode's
-       case analysis. Inside the block they name only the two wrapper mode
-       bits of the TAP and, in func and mbist, the clear pins of the core
-       reset synchronizer.
+   * - ``expander_MODE_slow.sdc``, ``expander_MODE_typical.sdc``,
+       ``expander_MODE_fast.sdc``
+     - Constraints of each mode for a top that reads the models of that
+       corner: clocks, port budgets, loads, drivers, crossing and reset
+       bounds, derates and the mode's case analysis on ports. They name
+       only the block's ports, its clocks and cells of the kit.
+   * - ``expander_MODE_netlist.sdc``
+     - Constraints of each mode for a top that reads ``expander.v`` and
+       ``expander.spef``, at every corner. These are the block's own
+       constraints as sign-off times them, and they name pins inside the
+       block.
    * - ``expander_clocks.csv``
-     - Clock arrival at the block's registers at SS and FF in the
-       functional mode, written in the same session as
-       ``expander_func.sdc`` (see Clocks and resets).
+     - Clock arrival at the block's registers at SS, TT and FF in the
+       functional mode, written in the same session as the functional SDCs
+       (see Clocks and resets).
    * - ``expander.v``, ``expander.spef`` (build folder only)
-     - Routed netlist without taps and fillers, and its parasitics, for
-       timing the block in place.
+     - Routed netlist without taps and fillers, and sign-off's parasitics
+       of it, for timing the block in place.
 
-The block's port budgets count from the mean clock arrival at its port
-registers. A top that reads the models has no such register, so each SDC
-adds the arrival at the reference register to every port delay, as
-sign-off's timer takes it: the late arrival at SS for ``-max`` and the early
-one at FF for ``-min``, at inputs and at outputs alike (at an output the
+MODE is one of ``func``, ``shift``, ``capture``, ``mbist`` and ``extest``.
+
+The block's port budgets count from a reference register near the mean
+clock arrival at its port registers, which the netlist SDCs name with
+``-reference_pin``. A top that reads the netlist applies them as they stand,
+at every corner. A top that reads the models has no such register, so each
+corner's SDC adds that corner's arrival at the reference register to every
+port delay, as sign-off's timer takes it: the late arrival for ``-max`` and
+the early one for ``-min``, at inputs and at outputs alike (at an output the
 reference register stands on the capturing side, and that timer still
-counts setup from its late arrival and hold from its early one). The bound
-from ``rst_n`` to the handshake outputs in func and mbist is shortened by
-the same arrival as those outputs, because sign-off takes the output delays
-off that bound without the reference register's latency. The SDC figures
-therefore count from the clock at the block's own clock pin, and can be
-applied at the instance pins as they stand.
+counts setup from its late arrival and hold from its early one). Each
+corner's SDC must therefore be used with the model of the same corner. The
+figures of the models' SDCs count from the clock at the block's own clock
+pin, and can be applied at the instance pins as they stand.
+
+Lines of the netlist SDCs that name pins inside the block are written for
+the models as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Netlist SDC
+     - Models' SDC of each corner
+   * - ``-reference_pin`` of every port budget
+     - the corner's arrival at that pin, added to input delays and taken off
+       output delays
+   * - ``set_max_delay 1000`` from ``rst_n`` to the six handshake outputs
+       (func, mbist)
+     - shortened by the same late arrival as those outputs' ``-max`` delays,
+       because sign-off's timer takes the output delays off this bound
+       without the reference register's latency
+   * - ``set_max_delay -ignore_clock_latency 1250`` from ``rst_n`` to the
+       clear pins of ``u_core_reset`` (func, mbist)
+     - the same bound from ``rst_n`` alone, shortened by the early ``clk``
+       arrival at ``u_core_reset`` at the corner, which the models fold into
+       their setup check of ``rst_n``
+   * - ``set_max_delay -ignore_clock_latency 1250`` from ``apb_rst_n``
+       (func, mbist)
+     - shortened by the early ``apb_clk`` arrival at ``u_apb_reset``, for
+       the same reason
+   * - ``set_false_path -hold`` from ``rst_n`` to the clear pins of
+       ``u_core_reset`` (func, mbist)
+     - ``set_false_path -hold -rise_to [get_ports rst_n]``, which takes out
+       the models' hold check of the release (see Clocks and resets)
+   * - ``set_case_analysis`` on the TAP's wrapper mode bits
+     - left out, because the models are written with their functional
+       values, so that the test modes differ as listed under Read-back
+   * - on-chip derates of the two SRAMs
+     - left out, because no port arc passes through an SRAM
 
 Sign-off gives no credit for the clock path that the reference register
 shares with the register at a port, so the views carry none either.
@@ -177,45 +219,62 @@ Clocks and resets
      - unchanged
 
 The chip's reset controller must assert each instance's ``rst_n`` within
-250 ps (0.2 core periods) after the mean clock arrival at the block's port
-registers, the instant from which every port budget counts, and can release
-it at any time. A reset register on ``clk`` whose tree is balanced with the
-block's registers is clocked at about that instant, so its clock to output
-and the wire to the pin must fit in the 250 ps. The block forces
-``launch_ready``, ``release_valid`` and ``dispatchK_valid`` low as
-``rst_n`` falls, through a gate at each port, within bounds of 340 ps
-(``launch_ready``) to 465 ps (``dispatchK_valid``) after
-``rst_n`` at the pins (329 to 412 ps at SS on the 1.1 layout). With the
-ports' output budgets, which count from the same arrival, they reach the
-neighbours in time for the next edge at every corner, so no transfer meets
-the reset (interface, Resets).
+250 ps (0.2 core periods) after the late ``clk`` arrival at the block's
+reference register, and can release it at any time. The late arrival is the
+one from which sign-off's timer counts every output budget, and the one that
+the views fold into their output delays, so the top's timer checks exactly
+this rule. It is the Late column of the clock table below at each corner
+(335.8 ps after the edge at the ``clk`` pin at SS in run views-04-readback,
+24.2 ps after the mean). Counted from the ``clk`` pin, as the views count, ``rst_n``
+must therefore reach the pin within 250 ps plus that arrival. A reset
+register on ``clk`` whose tree is balanced with the block's registers is
+clocked at about that instant, so its clock to output and the wire to the
+pin must fit in the 250 ps.
+
+The block forces ``launch_ready``, ``release_valid`` and ``dispatchK_valid``
+low as ``rst_n`` falls, through a gate at each port, within bounds of 340 ps
+(``launch_ready``) to 465 ps (``dispatchK_valid``) after ``rst_n`` at the
+pins (interface, Resets). With the ports' output budgets, which count from
+the same arrival, they reach the neighbours in time for the next edge at
+every corner, so no transfer meets the reset.
 
 At the top these are single-cycle paths on ``clk``: from the reset register
 through each instance's ``rst_n`` and the models' combinational arcs to the
 handshake outputs, and on into the neighbours' registers. The top must time
 the fall of ``rst_n`` on them like any other register path, setup and hold,
-and must never false-path or multicycle its reset nets to the instances.
-Timed that way, the top checks the 250 ps rule itself. A reset net under a
-false path loses the check without a warning, because the models hold these
-paths as ordinary arcs. Counted from the ``clk`` pin, as the views count,
-the rule gives ``rst_n`` 250 ps after the late SS arrival at the reference
-register in the table below, and the views bound ``rst_n`` to the outputs by
-0.8 core periods less that arrival.
+in every mode, and must never false-path or multicycle its reset nets to the
+instances. Timed that way, the top checks the 250 ps rule itself. A reset
+net under a false path loses the check without a warning, because the models
+hold these paths as ordinary arcs.
 
-The models hold the release of ``rst_n`` (its rise) by a setup and a hold
-check against ``clk``, taken from the clear pins of the core reset
-synchronizer with the block's clock insertion folded in. A reset register
-whose tree is balanced with the block's registers meets them: clocked at the
-early FF arrival in the table below, its hold reads +84.1 ps at FF. Clocked
-from the root of the tree, about 165 ps earlier, it reads -80 ps at FF (run
-views-03-readback). Sign-off leaves that
-removal check out of hold, because the synchronizer's two stages absorb a
-release near the edge, so a top that cannot balance the reset register may
-false-path the hold of the rise alone at the instance pins
-(``set_false_path -hold -rise_to [get_pins INST/rst_n]``); in the
-read-back this removed that check alone and left the paths through the
-models' arcs to a neighbour's register timed. The fall of ``rst_n`` stays a
-single-cycle path, setup and hold.
+The models also check the release of ``rst_n`` (its rise) against ``clk``,
+by a setup and a hold check taken from the clear pins of the core reset
+synchronizer with the block's clock insertion folded in. What the top must
+do with that hold check depends on the mode.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Modes
+     - Hold of the rise of ``rst_n`` at the instance pins
+   * - func, mbist
+     - Sign-off leaves the synchronizer's removal out of hold, because its
+       two stages absorb a release near the edge. The models' SDCs of these
+       modes carry ``set_false_path -hold -rise_to [get_ports rst_n]``,
+       which a top applies at the instance pins. The fall of ``rst_n`` and
+       the paths through the models' arcs to a neighbour stay timed.
+   * - shift, capture, extest
+     - ``scan_mode`` bypasses the synchronizer, so the rise of ``rst_n`` is
+       data into the core's flops, and in extest it also passes the port
+       gates to a neighbour's input cells. The models' hold check of
+       ``rst_n`` stands for those checks and must be met. The top must
+       never false-path it in these modes, and the reset source must be
+       clocked near the block's own registers.
+
+A reset register clocked from the root of the chip's tree, about 165 ps
+before the block's registers at FF, misses that hold check by about 80 ps
+(run views-03-readback), which is harmless in func and mbist and a real
+failure in the test modes.
 
 ``clk``, ``apb_clk`` and ``tap_tck`` are asynchronous to each other in
 functional operation and in memory BIST. The chip's clock trees must meet the
@@ -225,8 +284,9 @@ which ``make views`` writes in the session of the functional SDC, and it
 names the clocks as the SDC does (``core_clk`` on ``clk``, ``tap_clk`` on
 ``tap_tck``). The mean is taken over the block's registers. Early and late
 are the arrivals at the reference register from which the port budgets
-count, with the block's derates. The views fold the late SS arrival into
-every ``-max`` port delay and the early FF arrival into every ``-min``.
+count, with the block's derates. Each corner's SDC for the models folds that
+corner's late arrival into every ``-max`` port delay and its early arrival
+into every ``-min``.
 
 .. csv-table:: Clock arrival at the block's registers, from its clock pin
    :file: ../handoff/views/expander_clocks.csv
@@ -263,8 +323,9 @@ Neighbours and port timing
   gates to the handshake outputs, which pass no register of the block
   (Clocks and resets). The budgets of the specification hold at the pins
   (launch 625 ps, retire 680 ps, dispatch 500 ps, release 560 ps, APB 4.0 ns,
-  TAP 8.0 ns of outside delay), measured against the mean clock arrival at
-  the block's port registers.
+  TAP 8.0 ns of outside delay), measured from the reference register near
+  the mean clock arrival at the block's port registers, late for setup and
+  early for hold (Hand-off views).
 - In external test, the output wrapper cells drive the neighbours' inputs and
   the input cells capture the neighbours' outputs, so each instance's links
   to its scheduler and arrays are tested without its core.
@@ -300,38 +361,75 @@ derate either.
 Read-back
 ---------
 
-The views of 1.2 were read at a top of two instances in all five modes at
-SS, TT and FF, with a reset register on ``clk`` driving both instances'
-``rst_n``, and each port group's worst slack was compared with flat timing
-of the same layout under the block's own constraints (run
-views-03-readback; the 1.1 views in views-02-readback, the 1.0 views in
-views-01-readback). With the delay arcs derated as above and the checks as
-written:
+``make readback`` reads the views at a top of two instances in all five
+modes at SS, TT and FF, with a reset register on ``clk`` driving both
+instances' ``rst_n``, and compares each port group's worst slack with flat
+timing of the same layout by sign-off's timer, under the block's own
+constraints and with sign-off's parasitics. The top derates the models'
+delay arcs as above and leaves their checks as written. The slack that the
+chip reads is judged as it stands, against a tolerance of 1.0 ps either way,
+which is derived rather than measured:
 
-- Every clocked port group agrees within +2.7 ps optimistic and 28.2 ps
-  pessimistic in every mode and corner, against a tolerance of +3.0 and
-  -30.0 ps. The most optimistic is the hold of ``tap_trst_n`` at SS; the
-  most pessimistic ``release_ready``, whose views are written from their
-  own extraction. The chip keeps 10 ps of setup margin at the block's
-  inputs when it times with the models.
-- The bound from ``rst_n`` to the handshake outputs agrees within 6.7 ps,
-  on the pessimistic side, at SS, TT and FF.
-- In func and mbist the bound of ``apb_rst_n`` (one period with
-  ``-ignore_clock_latency``) reads 59 to 108 ps more slack at the top than
-  in the block, because the model folds the clock insertion into the check
-  of ``apb_rst_n``; the release of ``apb_rst_n`` is synchronized inside the
-  block.
-- The bound of ``rst_n`` to the core reset synchronizer names pins inside
-  the block, which a top reading the models drops. The release of ``rst_n``
-  is then held by the models' checks (Clocks and resets).
-- In func the setup of ``scan_in`` is held by a crossing bound in the block
-  and reads 51 to 123 ps apart at the top; scan is off in func.
+- Both sides time the same layout at the same corner with sign-off's
+  parasitics, derates and budgets, so only the models' own error is left.
+- A port path at the top passes exactly one model value, an input's check or
+  an output's arc with the clock insertion included. The model script moves
+  no value by more than 0.5 ps, or 0.53 ps with the 5 % derate.
+- Each slack is written to 0.1 ps.
+- The rest of the 1.0 ps covers interpolation between table points at the
+  top's own slews and loads.
+
+Pessimism is held to the same bound, because a model that is slower than the
+block points to other parasitics or checks, which can as well be kinder
+elsewhere. The tolerance is 20 % of the 5 ps of hold that the block keeps at
+FF.
+
+The views of 1.3 were built by the same scripts from the 1.2 layout first
+(run views-04-readback). Against that tolerance they give, at the top's
+slack as read:
+
+.. list-table:: Worst differences from flat sign-off outside the gaps, in ps
+   :header-rows: 1
+
+   * - views
+     - most optimistic, clocked
+     - most pessimistic, clocked
+     - reset and crossing bounds
+   * - 1.2 (views-04-readback-1.2)
+     - +149.3 (FF output setup)
+     - -185.5 (FF ``release_ready`` setup)
+     - +107.3 (``apb_rst_n`` at SS), ``rst_n`` release untimed
+   * - 1.3 scripts on the 1.2 layout (views-04-readback)
+     - +3.0 (``tap_trst_n`` hold at SS)
+     - -25.1
+     - -1.5 to -12.4, every bound on the safe side
+
+- At the top, ``release_ready`` reads 34.6 ps of setup at SS against
+  37.7 ps in the block, so a chip that times with the models keeps about
+  35 ps of setup at that input. The claim of 1.2 that the chip keeps 10 ps
+  at the block's inputs was wrong, because the top then read 2.2 ps there
+  against the block's 29.3 ps.
+- Every functional port budget now agrees in its reference at each corner,
+  because each corner's SDC folds that corner's arrival. The single SDC of
+  1.2 read about 150 ps kinder at FF for output setup and input hold at SS.
+- The bounds of ``apb_rst_n`` and of the release of ``rst_n`` are timed at
+  the top and read 1.5 to 12.4 ps less slack than in the block.
+- The models are pessimistic by up to 25.1 ps, most at output hold and
+  input hold (``launch in`` hold -23.5 ps at SS, ``apb out`` hold
+  -18.3 ps), on the same parasitics. The cause is not known, and the
+  read-back fails on it.
+- The hold of ``tap_trst_n`` reads up to 3.0 ps kinder at SS in every mode,
+  and a few test-mode groups 1.1 to 2.4 ps kinder at SS and TT, beyond the
+  tolerance. At FF, where hold binds, no group is more than 0.6 ps kinder.
+- ``scan_in`` in func and mbist is held by a crossing bound in the block and
+  reads 34 to 58 ps apart at the top. Scan is off in these modes, and the
+  group is listed as a gap.
 - The models are those of the functional mode. In the test modes the reset
   bypass, the wrapper's hold of the core and the free ``scan_en`` of
-  external test change paths that the models cannot show (the gaps listed
-  in the run). The chip times the test modes of the block flat, with
-  ``expander.v`` and ``expander.spef``, or takes the functional models with
-  those gaps; models of each test mode are not part of the hand-off.
+  external test change paths that the models cannot show (the gaps in
+  ``tests/cases/readback/gaps.txt``). The chip times the test modes of the
+  block with ``expander.v``, ``expander.spef`` and the netlist SDCs, or
+  takes the functional models with those gaps.
 
 Rules the chip must keep
 ------------------------

@@ -442,11 +442,10 @@ output budget and the clock uncertainty. For no transfer to meet the reset,
 a sink must see these outputs low at the first edge at which the logic
 behind its port is in reset, which is the next edge when ``rst_n`` falls
 early in the cycle. The source of ``rst_n`` must therefore assert it within
-250 ps (0.2 core periods) after the mean clock arrival at the block's port
-registers, the instant from which the port budgets count, for example from
-a register on ``clk`` in the chip's reset controller whose tree is balanced
-with the block's registers. The outputs then reach every sink within its
-output budget before the next edge.
+250 ps (0.2 core periods) of the ``clk`` arrival from which the timers count
+the output budgets. The integration notes (Clocks and resets) state that
+arrival and the rule in the form that the chip's timer checks. The outputs
+then reach every sink within its output budget before the next edge.
 If ``rst_n`` falls later in the cycle, the block still resets, but a sink may
 take a transfer at the next edge, and that record is lost. While ``rst_n``
 is low, the outputs stay low; after it rises they stay low until the logic

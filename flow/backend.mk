@@ -119,48 +119,81 @@ signoff-timing: signoff-layout $(MACRO_LIBS) eco3-sources
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-timing
 
 # HAND-OFF VIEWS
-# Views of the layout that sign-off reads. The kit has one set of extraction
-# rules, so one SPEF serves every corner. Each mode's SDC is written with the
-# port budgets resolved against this tree, and each corner's timing model in
-# a session of its own. The functional mode's session also writes the clock
+# Views of the layout that sign-off reads, with the parasitics that sign-off
+# extracts from it. Each mode gets an SDC for a top that reads the netlist and
+# one for each corner's timing model, and each corner's model is written in a
+# session of its own. The functional mode's session also writes the clock
 # table that the integration notes include. The abstract, the models, the
 # SDCs and the clock table are committed under handoff/views by make
 # handoff-views, and sign-off holds the committed copies equal to the built
-# ones. The layout and the constraints are named once here.
+# ones. The layout and the constraints are named once here, and VIEW_LAYOUT
+# must be the layout that VIEW_SIGNOFF_CONFIG names.
 VIEW_LAYOUT := $(FLOW_DIR)/signoff.def
 VIEW_SDC := $(RELEASE_SDC)
 VIEW_SDC_FILES := $(RELEASE_SDC_FILES)
+VIEW_SIGNOFF_CONFIG := $(SIGNOFF_CONFIG)
 VIEW_WORK := $(FLOW_DIR)/view_work
+VIEW_EXTRACT := $(VIEW_WORK)/extract/parasitics
 VIEW_CORNERS := slow typical fast
+VIEW_SIGNOFF_CORNERS := SS TT FF
 VIEW_ENV = $(BACKEND_ENV) SDC=$(VIEW_SDC) VIEW_DIR=$(VIEW_DIR) VIEW_WORK=$(VIEW_WORK) LAYOUT=$(VIEW_LAYOUT)
 VIEW_HANDOFF_DIR := handoff/views
+VIEW_SDC_NAMES := $(foreach mode,$(MODES),$(foreach kind,netlist $(VIEW_CORNERS),expander_$(mode)_$(kind).sdc))
 VIEW_HANDOFF_FILES := $(VIEW_HANDOFF_DIR)/expander.lef $(VIEW_CORNERS:%=$(VIEW_HANDOFF_DIR)/expander_%.lib) \
-  $(MODES:%=$(VIEW_HANDOFF_DIR)/expander_%.sdc) $(VIEW_HANDOFF_DIR)/expander_clocks.csv
+  $(VIEW_SDC_NAMES:%=$(VIEW_HANDOFF_DIR)/%) $(VIEW_HANDOFF_DIR)/expander_clocks.csv
 VIEW_FILES := $(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.spef $(VIEW_HANDOFF_FILES:$(VIEW_HANDOFF_DIR)/%=$(VIEW_DIR)/%)
 
-.PHONY: handoff-views
+.PHONY: handoff-views view-parasitics
 views: $(VIEW_FILES)
 handoff-views: $(VIEW_HANDOFF_FILES)
+view-parasitics: $(VIEW_DIR)/expander.spef
 
-$(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef $(VIEW_DIR)/expander.spef &: flow/views.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT)
+# PARASITICS
+# Sign-off extracts each corner from its own database of the layout, with via
+# resistances that the kit's rules lack, so the views take its files rather
+# than an extraction of their own. Its check of the parasitics also times
+# every mode, about 15 minutes in all. The macro Liberty is made from the
+# recipe, because the Makefile names it after this file is read. The kit has
+# one set of rules, so the corners must agree and one SPEF serves them all.
+VIEW_EXTRACT_FILES := $(VIEW_SIGNOFF_CORNERS:%=$(VIEW_EXTRACT)/%.spef)
+
+$(VIEW_EXTRACT_FILES) &: $(VIEW_LAYOUT) $(VIEW_SIGNOFF_CONFIG)
+	$(MAKE) --no-print-directory $(MACRO_LIBS)
+	mkdir -p $(VIEW_WORK)
+	cmp $(VIEW_LAYOUT) $$(sed -n 's/^def = "\(.*\)"$$/\1/p' $(VIEW_SIGNOFF_CONFIG))
+	signoff run $(VIEW_SIGNOFF_CONFIG) --only parasitics --out $(VIEW_WORK)/extract -j 4 \
+	  > $(VIEW_WORK)/extract.log 2>&1 || { tail -20 $(VIEW_WORK)/extract.log; exit 1; }
+	for spef in $(VIEW_EXTRACT_FILES); do test -s $$spef; done
+
+$(VIEW_DIR)/expander.spef: $(VIEW_EXTRACT_FILES)
+	mkdir -p $(@D)
+	for spef in $(VIEW_EXTRACT_FILES); do cmp $< $$spef; done
+	cp $< $@
+
+$(VIEW_DIR)/expander.v $(VIEW_DIR)/expander.lef &: flow/views.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT)
 	mkdir -p $(VIEW_DIR) $(VIEW_WORK)
-	$(VIEW_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(FLOW_DIR)/logs/views.log
+	$(VIEW_ENV) $(PNR) flow/views.tcl 2>&1 | tee $(VIEW_WORK)/views.log
 
 VIEW_SDC_INPUTS = flow/view_sdc.tcl flow/checks.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT) $(VIEW_DIR)/expander.spef \
   $(VIEW_SDC_FILES)
 
-$(VIEW_DIR)/expander_func.sdc $(VIEW_DIR)/expander_clocks.csv &: $(VIEW_SDC_INPUTS)
+$(foreach kind,netlist $(VIEW_CORNERS),$(VIEW_DIR)/expander_func_$(kind).sdc) $(VIEW_DIR)/expander_clocks.csv &: \
+  $(VIEW_SDC_INPUTS)
 	mkdir -p $(VIEW_WORK)
-	$(VIEW_ENV) MODE=func $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_sdc_func.log
+	$(VIEW_ENV) MODE=func $(PNR) flow/view_sdc.tcl 2>&1 | tee $(VIEW_WORK)/views_sdc_func.log
 
-$(VIEW_DIR)/expander_%.sdc: $(VIEW_SDC_INPUTS)
+# One session writes every SDC of a mode.
+define view_sdc_rule
+$(foreach kind,netlist $(VIEW_CORNERS),$(VIEW_DIR)/expander_$(1)_$(kind).sdc) &: $(VIEW_SDC_INPUTS)
 	mkdir -p $(VIEW_WORK)
-	$(VIEW_ENV) MODE=$* $(PNR) flow/view_sdc.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_sdc_$*.log
+	$(VIEW_ENV) MODE=$(1) $(PNR) flow/view_sdc.tcl 2>&1 | tee $(VIEW_WORK)/views_sdc_$(1).log
+endef
+$(foreach mode,$(filter-out func,$(MODES)),$(eval $(call view_sdc_rule,$(mode))))
 
 $(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT) $(VIEW_DIR)/expander.spef \
-  $(VIEW_DIR)/expander_func.sdc
+  $(VIEW_DIR)/expander_func_netlist.sdc
 	mkdir -p $(VIEW_WORK)
-	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl 2>&1 | tee $(FLOW_DIR)/logs/views_lib_$*.log
+	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl 2>&1 | tee $(VIEW_WORK)/views_lib_$*.log
 
 $(VIEW_HANDOFF_DIR)/%: $(VIEW_DIR)/%
 	mkdir -p $(@D)

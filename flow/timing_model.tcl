@@ -21,10 +21,12 @@ read_def $::env(LAYOUT)
 read_spef $view_dir/expander.spef
 
 # CONSTRAINTS
-# The input drivers are left out, because the model would count the driving
-# cell into every arc and the integrating level sets its own. Each corner
-# writes its own copy, because make runs the corners side by side.
-set source [open $view_dir/expander_func.sdc]
+# The netlist SDC of the functional mode holds the wrapper's mode bits on the
+# TAP's pins, which the model is written with. The input drivers are left
+# out, because the model would count the driving cell into every arc and the
+# integrating level sets its own. Each corner writes its own copy, because
+# make runs the corners side by side.
+set source [open $view_dir/expander_func_netlist.sdc]
 set lines [split [read $source] \n]
 close $source
 set model_sdc $work_dir/expander_func_model_$corner.sdc

@@ -124,7 +124,3 @@ puts -nonewline $target [string range $abstract $pins_start $pins_end]
 puts -nonewline $target $obstructions
 close $target
 
-# PARASITICS
-# The kit has one set of extraction rules, so one file serves every corner.
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $view_dir/expander.spef

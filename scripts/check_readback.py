@@ -18,6 +18,7 @@ COMPARISONS = [
 ]
 
 DELAY = re.compile(r"^set_(input|output)_delay \S+ -clock \[get_clocks \{(\w+)\}\].*\[get_ports \{([^}]*)\}\]$")
+INNER = re.compile(r"\[get_(pins|cells|nets) ")
 
 
 def read_rows(paths):
@@ -56,6 +57,12 @@ def port_clocks(sdc):
             pattern = re.escape(port).replace(r"\[\*\]", r"\[\d+\]")
             clocks[way].append((re.compile(pattern + "$"), clock))
     return clocks
+
+
+def inner_objects(sdc):
+    """Lines of a view SDC that name objects inside the block, which a top
+    reading the models does not have."""
+    return [line for line in Path(sdc).read_text().splitlines() if INNER.search(line)]
 
 
 def block_port(name, side, role):
@@ -98,8 +105,13 @@ def main():
     parser.add_argument("--flat", required=True, help="folder of the flat results")
     parser.add_argument("--modes", nargs="+", required=True)
     parser.add_argument("--corners", nargs="+", required=True)
+    parser.add_argument("--sdc-name", default="expander_{mode}_{corner}.sdc",
+                        help="name of the view SDC that the top read for a mode and corner")
+    parser.add_argument("--folded", nargs="+", default=["same"], metavar="CORNER",
+                        help="corners whose reference arrivals the view SDCs fold into -max and -min budgets: "
+                             "same, or a setup and a hold corner")
     parser.add_argument("--tolerance-ps", type=float, nargs=2, required=True, metavar=("OPTIMISTIC", "PESSIMISTIC"),
-                        help="how far the top may be from flat sign-off, at equal reference")
+                        help="how far the top's slack may be from flat sign-off's")
     parser.add_argument("--gaps", required=True, help="groups that the models cannot time in a mode")
     parser.add_argument("--table", required=True, help="CSV written with every comparison")
     args = parser.parse_args()
@@ -110,10 +122,16 @@ def main():
                           for mode in args.modes for corner in args.corners)
         flat = read_rows(Path(args.flat) / f"flat_{mode}_{corner}.csv"
                          for mode in args.modes for corner in args.corners)
-        clocks = {mode: port_clocks(Path(args.views) / f"expander_{mode}.sdc") for mode in args.modes}
+        sdcs = {(mode, corner): Path(args.views) / args.sdc_name.format(mode=mode, corner=corner)
+                for mode in args.modes for corner in args.corners}
+        clocks = {key: port_clocks(sdc) for key, sdc in sdcs.items()}
+        inner = {key: inner_objects(sdc) for key, sdc in sdcs.items()}
         gaps = read_gaps(args.gaps)
     except (OSError, ValueError) as error:
         print(f"READBACK FAIL: {error}")
+        return 1
+    if args.folded != ["same"] and len(args.folded) != 2:
+        print("READBACK FAIL: --folded takes same, or a setup corner and a hold corner")
         return 1
 
     references = {}
@@ -132,12 +150,19 @@ def main():
             return references[key]
         return find
 
-    # The views fold the late arrival at SS into -max budgets and the early
-    # arrival at FF into -min budgets, with the block's derates.
-    def folded(mode, check):
-        return reference_of("sdc", mode, "slow" if check == "setup" else "fast", check)
+    # The views fold the late arrival into -max budgets and the early one into
+    # -min budgets, with the block's derates, of their own corner or of the
+    # corners named.
+    def folded(mode, corner, check):
+        if args.folded != ["same"]:
+            corner = args.folded[0] if check == "setup" else args.folded[1]
+        return reference_of("sdc", mode, corner, check)
 
     failures = []
+    for (mode, corner), lines in sorted(inner.items()):
+        for line in lines:
+            failures.append(f"{sdcs[(mode, corner)].name}: names an object inside the block, which the models "
+                            f"do not have: {line}")
     table = []
     seen_gaps = set()
     for name, model_derates, flat_derates in COMPARISONS:
@@ -171,20 +196,24 @@ def main():
                 bounded = "bound" in (row["kind"], other["kind"])
                 try:
                     model_slack = row["slack"] if bounded else \
-                        at_equal_reference(row, row["slack"], clocks[mode], folded(mode, check))
+                        at_equal_reference(row, row["slack"], clocks[(mode, corner)], folded(mode, corner, check))
                     flat_slack = other["slack"] if bounded else \
-                        at_equal_reference(other, other["slack"], clocks[mode],
+                        at_equal_reference(other, other["slack"], clocks[(mode, corner)],
                                            reference_of(flat_derates, mode, corner, check))
                 except KeyError as error:
                     print(f"READBACK FAIL: {error}")
                     return 1
+                # The chip reads the top's slack as it stands, so that is what
+                # is judged. The difference at equal reference is kept to tell
+                # a wrong budget from a wrong model.
                 entry["difference"] = row["slack"] - other["slack"]
                 entry["at_equal_reference"] = model_slack - flat_slack
-                differs = not -pessimistic <= entry["at_equal_reference"] <= optimistic
+                differs = not -pessimistic <= entry["difference"] <= optimistic
                 entry["verdict"] = "FAIL" if differs else "ok"
                 if judged and differs and not gap:
                     failures.append(f"{name}: {where}: model {row['slack']:.1f} ps, flat {other['slack']:.1f} ps, "
-                                    f"{entry['at_equal_reference']:+.1f} ps at equal reference")
+                                    f"{entry['difference']:+.1f} ps ({entry['at_equal_reference']:+.1f} ps "
+                                    f"at equal reference)")
             if gap:
                 entry["verdict"] = "gap"
                 if judged and differs:
@@ -203,27 +232,28 @@ def main():
             writer.writerow({key: (f"{value:.1f}" if isinstance(value, float) else value)
                              for key, value in entry.items()})
 
-    # Most optimistic and most pessimistic difference at equal reference,
-    # outside the gaps, per comparison, mode and corner: on clocked paths,
-    # and on paths that a bound holds at either side.
-    print(f"{'comparison':14} {'mode':8} {'corner':8} {'optimistic':>10} {'pessimistic':>11} {'bounds':>8}  "
-          f"most optimistic clocked group")
+    # Most optimistic and most pessimistic difference, outside the gaps, per
+    # comparison, mode and corner: on clocked paths, and on paths that a bound
+    # holds at either side; and the same at equal reference.
+    print(f"{'comparison':14} {'mode':8} {'corner':8} {'optimistic':>10} {'pessimistic':>11} {'bounds':>8} "
+          f"{'equal ref':>17}  most optimistic clocked group")
     for name, _, _ in COMPARISONS:
         for mode in args.modes:
             for corner in args.corners:
                 entries = [entry for entry in table if entry["comparison"] == name and entry["mode"] == mode
-                           and entry["corner"] == corner and entry["at_equal_reference"] is not None
+                           and entry["corner"] == corner and entry["difference"] is not None
                            and entry["verdict"] != "gap"]
                 clocked = [entry for entry in entries if "bound" not in (entry["model_kind"], entry["flat_kind"])]
                 bounded = [entry for entry in entries if entry not in clocked]
                 if not clocked:
                     continue
-                high = max(clocked, key=lambda entry: entry["at_equal_reference"])
-                low = min(entry["at_equal_reference"] for entry in clocked)
-                bound = max((entry["at_equal_reference"] for entry in bounded), default=None)
+                high = max(clocked, key=lambda entry: entry["difference"])
+                low = min(entry["difference"] for entry in clocked)
+                bound = max((entry["difference"] for entry in bounded), default=None)
                 bound_text = f"{bound:+8.1f}" if bound is not None else f"{'':>8}"
-                print(f"{name:14} {mode:8} {corner:8} {high['at_equal_reference']:+10.1f} {low:+11.1f} {bound_text}  "
-                      f"{high['group']} {high['check']}")
+                equal = [entry["at_equal_reference"] for entry in clocked]
+                print(f"{name:14} {mode:8} {corner:8} {high['difference']:+10.1f} {low:+11.1f} {bound_text} "
+                      f"{max(equal):+8.1f}/{min(equal):+.1f}  {high['group']} {high['check']}")
 
     for row in model:
         if row["engine"] == "top" and row["derates"] == COMPARISONS[0][1] and row["slack"] is not None:

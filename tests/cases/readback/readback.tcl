@@ -91,11 +91,13 @@ proc engine_line {line engine} {
 }
 
 # CONSTRAINTS
-# Case analysis on the block's own pins, and the derates of its SRAMs, are
-# already inside the model. Each clock is created once on its ports of both
+# Lines that name the block's own pins match nothing here and are left out
+# (the comparison fails such an SDC), and the derates of its SRAMs are already
+# inside the model. Each clock is created once on its ports of both
 # engines, and core_clk on the top's own clock port too, which gets the
 # driver of clk.
-set source [open $views/expander_$mode.sdc]
+set sdc_name [string map [list "{mode}" $mode "{corner}" $corner] $::env(SDC_NAME)]
+set source [open $views/$sdc_name]
 set lines [split [read $source] \n]
 close $source
 

@@ -190,10 +190,15 @@ $(foreach kind,netlist $(VIEW_CORNERS),$(VIEW_DIR)/expander_$(1)_$(kind).sdc) &:
 endef
 $(foreach mode,$(filter-out func,$(MODES)),$(eval $(call view_sdc_rule,$(mode))))
 
-$(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(FLOW_SETTINGS) $(VIEW_LAYOUT) $(VIEW_DIR)/expander.spef \
-  $(VIEW_DIR)/expander_func_netlist.sdc
+# The models' sessions take the timer settings of tools/model_timer.tcl, which
+# is named here rather than in tools.mk because every stage of the flow hashes
+# tools.mk.
+VIEW_MODEL_TIMER := tools/model_timer.tcl
+
+$(VIEW_DIR)/expander_%.lib: flow/timing_model.tcl $(VIEW_MODEL_TIMER) $(FLOW_SETTINGS) $(VIEW_LAYOUT) \
+  $(VIEW_DIR)/expander.spef $(VIEW_DIR)/expander_func_netlist.sdc
 	mkdir -p $(VIEW_WORK)
-	$(VIEW_ENV) CORNER=$* $(PNR) flow/timing_model.tcl 2>&1 | tee $(VIEW_WORK)/views_lib_$*.log
+	$(VIEW_ENV) CORNER=$* MODEL_TIMER=$(VIEW_MODEL_TIMER) $(PNR) flow/timing_model.tcl 2>&1 | tee $(VIEW_WORK)/views_lib_$*.log
 
 $(VIEW_HANDOFF_DIR)/%: $(VIEW_DIR)/%
 	mkdir -p $(@D)

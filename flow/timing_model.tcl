@@ -4,6 +4,14 @@ set work_dir $::env(VIEW_WORK)
 set corner $::env(CORNER)
 set_thread_count $::env(THREADS)
 
+# TIMER
+# The router's timer counts the inputs of a gate that carry one signal as
+# switching together, which takes up to 20 ps off an early delay through an
+# OA222 cell on the port paths. Sign-off's timer takes them one at a time, and
+# the models must carry its figures, so the hook that the make include names
+# turns that count off (run views-05-pessimism).
+source $::env(MODEL_TIMER)
+
 # DESIGN
 # One corner a session, because with several loaded the fast model would take
 # the slow clock to output. The SRAMs have one typical view, which serves

@@ -384,7 +384,7 @@ fails = "bench"
 
 [[fault]]
 name = "release_order"
-build = "make fault-eco2-undo-release-order"
+build = "make fault-eco3-undo-release-order"
 fails = "bench"
 
 [[fault]]
@@ -438,24 +438,40 @@ says = "BIST FAIL"
 needs = ["build/flow/eco3.v", "build/flow/eco3.def"]
 
 # ECO 1 AND ECO 2 UNDONE
-# Each fix is taken back in the patched RTL copy of 1.2 (tests/faults.mk),
+# Each fix is taken back in the patched RTL copy of 1.3 (tests/faults.mk),
 # and its bench case must fail.
 [[fault]]
 name = "eco1_clear_at_read"
-build = "make fault-eco2-undo-clear-at-read"
+build = "make fault-eco3-undo-clear-at-read"
 fails = "bench"
 
 [[fault]]
 name = "eco1_outputs_open"
-build = "make fault-eco2-undo-outputs-open"
+build = "make fault-eco3-undo-outputs-open"
 fails = "bench"
 
 [[fault]]
 name = "eco1_idcode"
-build = "make fault-eco2-undo-idcode"
+build = "make fault-eco3-undo-idcode"
 fails = "bench"
 
 [[fault]]
 name = "eco2_extest_open"
-build = "make fault-eco2-extest-open"
+build = "make fault-eco3-extest-open"
 fails = "bench"
+
+# ECO 3
+# A register of the IDCODE path stored inverted with its reader left in
+# place, which the bench's pass-through words must catch, and a signal wire
+# on the track beside a clock trunk, which the trunk spacing check must.
+[[fault]]
+name = "eco3_inverted_bit"
+build = "make fault-eco3-inverted-bit"
+fails = "bench"
+
+[[fault]]
+name = "trunk_neighbour"
+build = "make fault-trunk-spacing"
+command = "make check-trunk-spacing TRUNK_DEF=build/faults/trunk_spacing/layout.def"
+says = "TRUNK SPACING FAIL"
+needs = ["build/flow/eco3.def", "build/flow/final.def"]

@@ -57,3 +57,23 @@ fault-eco2-undo-clear-at-read fault-eco2-undo-idcode fault-eco2-undo-release-ord
 
 fault-eco2-undo-outputs-open: $(ECO2_RTL_FILES)
 	patch -p1 -d $(ECO2_DIR) < tests/cases/faults/eco2_outputs_open.patch
+
+# ECO 1 AND 2 UNDONE ON 1.3
+# The bench faults of 1.2 in the copy of 1.3 that its bench reads, with the
+# patches of 1.2, which apply there unchanged.
+.PHONY: fault-eco3-undo-clear-at-read fault-eco3-undo-release-order fault-eco3-undo-idcode \
+  fault-eco3-undo-outputs-open fault-eco3-extest-open fault-eco3-inverted-bit
+fault-eco3-undo-clear-at-read fault-eco3-undo-release-order fault-eco3-undo-idcode: fault-eco3-undo-%: $(ECO3_RTL_FILES)
+	patch -p1 -d $(ECO3_DIR) < tests/cases/faults/eco1_$(subst -,_,$*).patch
+
+fault-eco3-undo-outputs-open: $(ECO3_RTL_FILES)
+	patch -p1 -d $(ECO3_DIR) < tests/cases/faults/eco2_outputs_open.patch
+
+fault-eco3-extest-open: $(ECO3_RTL_FILES)
+	patch -p1 -d $(ECO3_DIR) < tests/cases/faults/eco2_extest_open.patch
+
+# A register of the IDCODE path stored inverted without its reader moved:
+# bit 28 takes bit 29 inverted while shifting, and the bench's pass-through
+# words must fail.
+fault-eco3-inverted-bit: $(ECO3_RTL_FILES)
+	patch -p1 -d $(ECO3_DIR) < tests/cases/faults/eco3_inverted_bit.patch

@@ -301,11 +301,11 @@ Test clocks
 
 In scan shift, scan capture and wrapper external test, ``clk`` and
 ``apb_clk`` must come from one 100 MHz tester clock and reach every instance
-in phase: ``apb_clk`` may arrive at most 35 ps before ``clk`` and at most
-80 ps after it (45 ps before at 1.0). The limit is hold on crossings that
-are synchronized in functional operation but are single-cycle paths in
-capture (the APB read address into the core's read data, 37.1 ps of slack
-at FF with no skew), and on ``scan_in`` into the first ``apb_clk`` flops of
+in phase: ``apb_clk`` may arrive at most 40 ps before ``clk`` and at most
+80 ps after it (35 ps before at 1.1 and 1.2, 45 ps at 1.0). The limit is
+hold on crossings that are synchronized in functional operation but are
+single-cycle paths in capture (the APB read address into the core's read
+data, 45.6 ps of slack at FF with no skew), and on ``scan_in`` into the first ``apb_clk`` flops of
 chains 9 to 16 (97.5 ps). The lockup latches alone tolerate about 4.8 ns
 either way. The figures come from ``make test-handoff`` on the layout of
 1.1 (run eco1-layout2), timed with the flow's extraction at SS and FF and

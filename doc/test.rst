@@ -164,7 +164,7 @@ source latency on ``apb_clk`` moves it against ``clk``. Paths from
 into ``apb_clk`` the reverse, and the sweep in ``clock_skew.csv`` confirms
 that each worst slack follows the latency to 0.1 ps.
 
-.. list-table:: Worst crossings at zero skew, layout of 1.1 (ECO 1)
+.. list-table:: Worst crossings at zero skew, layout of 1.3 (ECO 3)
    :header-rows: 1
 
    * - Paths
@@ -173,23 +173,23 @@ that each worst slack follows the latency to 0.1 ps.
      - Worst path
    * - lockup latches to ``clk`` flops
      - hold
-     - 4,835 ps (SS)
+     - 4,850 ps (SS)
      - ``scan_lockup_9_0`` to ``u_core_registers.u_read_req_sync.first``
    * - lockup latches to ``clk`` flops
      - setup
-     - 4,996 ps (FF)
+     - 4,988 ps (FF)
      - ``scan_lockup_14_5`` to ``u_intake.tree_sum[19]``
    * - ``apb_clk`` flops to ``clk`` flops
      - hold
-     - 37.1 ps (FF)
-     - ``u_apb.read_addr[3]`` to ``u_core_registers.read_data[17]``
+     - 45.6 ps (FF)
+     - ``u_apb.read_addr[5]`` to ``u_core_registers.read_data[0]``
    * - ``clk`` flops to ``apb_clk`` flops
      - hold
-     - 109.8 ps (FF)
+     - 102.2 ps (FF)
      - ``core_in_reset`` to ``u_apb.u_in_reset_sync.first``
    * - ports timed on ``clk`` to ``apb_clk`` flops
      - hold
-     - 97.5 ps (FF)
+     - 84.9 ps (FF)
      - ``scan_in[10]`` to the scan input of ``u_apb.read_addr[7]``
 
 Every setup slack of a crossing is above 4.8 ns. The lockup latches alone
@@ -199,13 +199,15 @@ operation but are real single-cycle paths in capture, and by ``scan_in``
 into the first ``apb_clk`` flops of chains 9 to 16.
 
 The rule for the tester and the chip is therefore: ``apb_clk`` may reach the
-block at most 35 ps before ``clk`` and at most 80 ps after it. The window
-from timing is -37.1 ps to +97.5 ps with the port paths, and -37.1 ps to
-+109.8 ps for the block's own crossings (``make test-handoff`` on the layout
-of 1.1, run eco1-layout2, ``clock_skew.csv``). At 1.0 the rule allowed
-45 ps before ``clk``; on the ECO layout the hold of the APB read address
-into the core's read data at FF is 37.1 ps, against 46.8 ps at 1.0. The
-cause was not traced.
+block at most 40 ps before ``clk`` and at most 80 ps after it. The window
+from timing is -45.6 ps to +84.9 ps with the port paths, and -45.6 ps to
++102.2 ps for the block's own crossings (``make test-handoff`` on the layout
+of 1.3, run eco3-layout, ``clock_skew.csv``). At 1.1 and 1.2 the rule
+allowed only 35 ps before ``clk``, because ECO 1's routing had laid wires
+beside the ``clk`` trunks and their coupling made ``clk`` reach the read
+data flops 9.7 ps later (run eco2-g2-hold-trace). ECO 3 cleared the trunks,
+and the hold of the APB read address into the core's read data at FF is
+back to 45.6 ps, against 46.8 ps at 1.0.
 
 Core wrapper
 ------------

@@ -30,3 +30,8 @@ eco1-tree-1.2,signoff/expander_eco1.toml on the tree of 4f4576c (lock design reb
 release-1.2,release sign-off of 1.2 from a clean clone of 4f4576c with make -j3 (not ended when committed),,,,,,,
 views-03-readback,hand-off views of 1.2 read back at the two-engine top in five modes at SS TT FF (clocked groups +2.7/-28.2 ps; fails as listed on three bounds),,,,,,,
 release-1.2b,release sign-off of 1.2 from a clean clone of 54c5bd8 with make -j3 (SIGNOFF PASS; own checks pass),7.9,0.0,6.4,0,0,9404.5,69144
+eco3-idcode,IDCODE version 3 by a register stored inverted on the layout of 1.2 (2 pins; sign-off equiv and rtl report dr_shift[27] and [28] as differing; version 2 kept),,,,,,,
+views-04-readback-1.2,hand-off views of 1.2 read back with sign-off's parasitics and the derived 1.0 ps tolerance (672 differences; J2 J3 J5 shown),,,,,,,
+views-04-readback,new views from sign-off's parasitics on the layout of 1.2 (390 differences; models up to 25.1 ps pessimistic),,,,,,,
+views-05-pessimism,models timed with a gate's inputs one at a time on the layout of 1.2 (166 differences; worst clocked groups +3.0/-4.1 ps),,,,,,,
+eco3-layout,metal-only ECO 3 on the layout of 1.2 (636 nets rerouted clear of the trunks; 56 trunks back on their rule; 0 um inside the rule spacing; sign-off slack check),7.8,0.0,7.8,0,0,9404.5,69144

@@ -531,3 +531,127 @@ in the build and the records.
        error and the reading of the routing log are in tools/.
      - A search of the tree outside tools/ for the tools' names and message
        codes finds none.
+
+Post-release review (version 1.3)
+---------------------------------
+
+These faults of release 1.2 were found after its release, in a reading of
+1.2 as a chip integrator, a test engineer and a layout reviewer would do
+it. J4 is fixed in version 1.3 by ECO 3 on the layout of 1.2, in metal
+alone. J2, J3, J5 and J7 are fixed in the views, their SDCs and the
+integration notes, J1 ends with the IDCODE kept at version 2 for the reason
+given, and J6, J8 and J9 in the records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - J1
+     - medium
+     - Bit 28 of the IDCODE register could be stored inverted, which raises
+       the version to 3 by moving two pins, and the 1.1 release notes said
+       that no metal-only change could. The patch finder never tried a
+       register stored inverted.
+     - The finder learnt the move and found it on the 1.2 layout (two pins,
+       four nets, no cell). Sign-off's ``equiv`` and ``rtl`` checks report
+       ``u_tap.dr_shift[27]`` and ``[28]`` as differing, since both pair
+       registers from matching start states, so 1.3 keeps version 2. The
+       bench passes four words through the IDCODE register, and fault
+       ``eco3_inverted_bit`` (a register stored inverted with its reader
+       left) fails it.
+     - Runs eco3-idcode (the points that sign-off lists) and eco3-bench
+       (version 3 case failing on 1.2 first, then the final bench).
+   * - J2
+     - medium
+     - The view SDCs of func and mbist kept the ``apb_rst_n`` bound at a
+       full period while the models fold the ``apb_clk`` insertion into
+       their arcs (+108.0, +76.7 and +59.0 ps kinder than sign-off at SS,
+       TT and FF), and named internal pins that the models lack.
+     - Every bound is shortened by the clock arrival in one place, as for
+       F1. A top reading the models gets one SDC a mode and corner that
+       names only model pins; a top reading the netlist gets one a mode
+       that may name internal pins. The integration notes give what
+       replaces each internal-pin line.
+     - Runs views-04-readback-1.2 (failing on the 1.2 views) and
+       views-06-readback (1.3).
+   * - J3
+     - medium-high
+     - The integration notes advised a hold false path on the rise of
+       ``rst_n`` at the instance pins with no mode. In shift, capture and
+       extest ``scan_mode`` bypasses the synchronizer, so the rise is
+       clocked data, and a top following the advice loses real hold
+       checks (the models carried the synchronizer's removal check, which
+       sign-off excludes).
+     - The false path is written only into the func and mbist model SDCs,
+       and the notes forbid it in the test modes.
+     - Run views-04-readback-1.2 (a test-mode top following the 1.2
+       advice times no path where flat timing has 39.7 ps at FF) and the
+       read-back of 1.3 in all five modes.
+   * - J4
+     - medium
+     - Since ECO 1 the routing session held the clock trunks as special
+       wires without their rule spacing: on 1.2, 1,210.9 µm of other nets'
+       metal inside the ``clock_trunk`` spacing (822 nets) and 933.4 µm of
+       taper on clock nets against 22.0 µm at 1.0. Coupling on
+       ``clknet_0_clk``, ``clknet_leaf_0_clk`` and ``clknet_2_0_0_clk`` rose
+       from 9.2 to 23.9 fF.
+     - ECO 3 routes the 636 signal nets inside the rule spacing again with
+       blockages on the tracks beside every held trunk wire
+       (``ECO_TRUNK_SPACING``, for this and later ECOs), and puts the 56
+       tapered trunk nets back on their rule with their wires kept. A
+       project script measures both from the DEF.
+     - ``make check-trunk-spacing`` (fails on 1.1, 1.2 and its bad case,
+       passes on 1.0 and 1.3 with 0 µm and 21.8 µm of taper), fault
+       ``trunk_neighbour``, run eco3-layout (coupling 9.1 fF on 1.3).
+   * - J5
+     - medium
+     - The read-back tolerance (+3.0 / -30.0 ps) was fitted to the results
+       it judged, the views were extracted differently from sign-off, and
+       one SDC folded the SS insertion into every corner (about 150 ps
+       kinder output setup at FF). The notes claimed 10 ps of setup margin
+       on ``release_ready``.
+     - The views take sign-off's own parasitics, each corner's SDC its own
+       arrivals, and the tolerance (1.0 ps either way) is derived from the
+       models' error budget and was committed before the 1.3 read-back.
+       The models' timer now times a gate's inputs one at a time, as
+       sign-off's does, which removed up to 25 ps of hold pessimism. The
+       margin claim is corrected. The 1.3 read-back still fails against the
+       tolerance (106 differences: capture ``retire`` input setup -21.5 ps
+       at SS, the shared TAP inputs of the read-back top +3.0 ps, the
+       ``rst_n`` bound +1.8 ps at SS), as listed in the integration notes.
+     - Runs views-04-readback, views-05-pessimism and views-06-readback.
+   * - J6
+     - low
+     - ECO 2's ``nets_rerouted`` goal was commented as set before the layout
+       run, but landed after the stage and its picture.
+     - The comment says what happened. ECO 3's goals and net list
+       (eco/eco3_nets.txt) were committed before its layout run.
+     - Commit history (acc7034 ahead of the eco3 layout run).
+   * - J7
+     - low
+     - The reset rule was stated from the mean clock arrival at the port
+       registers in four places, while the timers count from the late one
+       (24.8 ps later at SS).
+     - Stated once, from the late arrival, in the integration notes
+       (Clocks and resets), which the interface notes and the README cite.
+     - Read-back of the ``rst_n`` bounds (run views-06-readback).
+   * - J8
+     - low
+     - Run eco1-tree-1.2 had a row and no record, and the report on two
+       output wrapper capture flops was untraced.
+     - Traced from the check's points: the flops are unchanged in logic,
+       and the check leaves them unpaired next to ECO 2's real output
+       change; with the six capture flops renamed alike in a copy the
+       registers all prove equal.
+     - Run eco1-tree-1.2.
+   * - J9
+     - low
+     - The README and run eco2-signoff counted 12 planted faults where the
+       configuration holds 13 and run release-1.2b reports 13 of 13.
+     - Corrected, with the run named.
+     - Runs eco2-signoff and release-1.2b.

@@ -385,7 +385,8 @@ elsewhere. The tolerance is 20 % of the 5 ps of hold that the block keeps at
 FF.
 
 The views of 1.3 were built by the same scripts from the 1.2 layout first
-(run views-04-readback). Against that tolerance they give, at the top's
+(runs views-04-readback and views-05-pessimism), then from the 1.3 layout
+(run views-06-readback). Against that tolerance they give, at the top's
 slack as read:
 
 .. list-table:: Worst differences from flat sign-off outside the gaps, in ps
@@ -403,6 +404,11 @@ slack as read:
      - +3.0 (``tap_trst_n`` hold at SS)
      - -25.1
      - -1.5 to -12.4, every bound on the safe side
+   * - 1.3 (views-06-readback, models timed as sign-off times a gate)
+     - +3.0 (``tap_trst_n`` hold at SS)
+     - -21.5 (capture ``retire`` input setup at SS), -4.9 in every other
+       mode
+     - +1.8 (``rst_n`` to the outputs at SS), -12.4 (``apb_rst_n`` at SS)
 
 - At the top, ``release_ready`` reads 34.6 ps of setup at SS against
   37.7 ps in the block, so a chip that times with the models keeps about
@@ -414,13 +420,20 @@ slack as read:
   1.2 read about 150 ps kinder at FF for output setup and input hold at SS.
 - The bounds of ``apb_rst_n`` and of the release of ``rst_n`` are timed at
   the top and read 1.5 to 12.4 ps less slack than in the block.
-- The models are pessimistic by up to 25.1 ps, most at output hold and
-  input hold (``launch in`` hold -23.5 ps at SS, ``apb out`` hold
-  -18.3 ps), on the same parasitics. The cause is not known, and the
-  read-back fails on it.
-- The hold of ``tap_trst_n`` reads up to 3.0 ps kinder at SS in every mode,
-  and a few test-mode groups 1.1 to 2.4 ps kinder at SS and TT, beyond the
-  tolerance. At FF, where hold binds, no group is more than 0.6 ps kinder.
+- On the 1.2 layout the models first read up to 25.1 ps pessimistic at
+  output and input hold. The router's timer, in which they are written,
+  counted a gate's inputs as switching together and shortened early delays
+  by up to 20 ps; the model sessions now time the inputs one at a time, as
+  sign-off's timer does (run views-05-pessimism).
+- On 1.3 the read-back still fails, with 106 differences (93 pessimistic):
+  capture's ``retire`` input setup reads 21.5 ps less than the block at SS,
+  and no other clocked group more than 4.9 ps less.
+- The hold of ``tap_trst_n`` reads 3.0 ps kinder at SS in every mode,
+  because the read-back top drives both engines' TAP inputs from one port.
+  The bound from ``rst_n`` to the handshake outputs reads 1.8 ps kinder at
+  SS (9.6 ps against 7.8 ps), and a few test-mode groups 1.1 to 1.5 ps
+  kinder. These are beyond the tolerance and not traced. At FF, where hold
+  binds, no group is more than 0.7 ps kinder.
 - ``scan_in`` in func and mbist is held by a crossing bound in the block and
   reads 34 to 58 ps apart at the top. Scan is off in these modes, and the
   group is listed as a gap.

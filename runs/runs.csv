@@ -35,3 +35,5 @@ views-04-readback-1.2,hand-off views of 1.2 read back with sign-off's parasitics
 views-04-readback,new views from sign-off's parasitics on the layout of 1.2 (390 differences; models up to 25.1 ps pessimistic),,,,,,,
 views-05-pessimism,models timed with a gate's inputs one at a time on the layout of 1.2 (166 differences; worst clocked groups +3.0/-4.1 ps),,,,,,,
 eco3-layout,metal-only ECO 3 on the layout of 1.2 (636 nets rerouted clear of the trunks; 56 trunks back on their rule; 0 um inside the rule spacing; sign-off slack check),7.8,0.0,7.8,0,0,9404.5,69144
+eco2-on-1.3,signoff/expander_eco2.toml on the tree of 1a7b5e1 (lock design rebuilt frozen equiv pass; goals fail on 694 nets rerouted against 1.1),,,,,,,
+eco3-signoff,whole sign-off of 1.3 (make signoff on 29966fe: 31 passed, record missing; then --record: SIGNOFF PASS; own checks pass),7.8,0.0,7.8,0,0,9404.5,69144

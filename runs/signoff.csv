@@ -59,3 +59,23 @@ expander_eco2,setup_slack_ns,0.007876
 expander_eco2,synth_cells,57485
 expander_eco2,timed_endpoints,112052
 expander_eco2,wire_length_um,558747
+expander_eco3,bench_cycles,2928
+expander_eco3,bench_cycles_per_launch,4
+expander_eco3,bench_groups_per_cycle,16
+expander_eco3,bench_lanes,2
+expander_eco3,bench_steady_end_ns,1615
+expander_eco3,bench_steady_start_ns,335
+expander_eco3,cell_area_um2,9404.48
+expander_eco3,core_area_um2,24361.4
+expander_eco3,die_area_um2,25756.4
+expander_eco3,excepted_endpoints,738
+expander_eco3,exceptions,36
+expander_eco3,groups_per_lane_cycle,8
+expander_eco3,hold_slack_ns,0.007801
+expander_eco3,max_delays_ns,12.25
+expander_eco3,period_ns,1.25
+expander_eco3,power_mw,54.2252
+expander_eco3,setup_slack_ns,0.007816
+expander_eco3,synth_cells,57485
+expander_eco3,timed_endpoints,112052
+expander_eco3,wire_length_um,559008

@@ -77,3 +77,30 @@ fault-eco3-extest-open: $(ECO3_RTL_FILES)
 # words must fail.
 fault-eco3-inverted-bit: $(ECO3_RTL_FILES)
 	patch -p1 -d $(ECO3_DIR) < tests/cases/faults/eco3_inverted_bit.patch
+
+# EARLIER FIXES UNDONE ON 1.4
+# The bench faults of 1.3 in the copy of 1.4 that its bench reads, with the
+# same patches, which apply there unchanged.
+.PHONY: fault-eco4-undo-clear-at-read fault-eco4-undo-release-order fault-eco4-undo-idcode \
+  fault-eco4-undo-outputs-open fault-eco4-extest-open fault-eco4-inverted-bit
+fault-eco4-undo-clear-at-read fault-eco4-undo-release-order fault-eco4-undo-idcode: fault-eco4-undo-%: $(ECO4_RTL_FILES)
+	patch -p1 -d $(ECO4_DIR) < tests/cases/faults/eco1_$(subst -,_,$*).patch
+
+fault-eco4-undo-outputs-open: $(ECO4_RTL_FILES)
+	patch -p1 -d $(ECO4_DIR) < tests/cases/faults/eco2_outputs_open.patch
+
+fault-eco4-extest-open: $(ECO4_RTL_FILES)
+	patch -p1 -d $(ECO4_DIR) < tests/cases/faults/eco2_extest_open.patch
+
+fault-eco4-inverted-bit: $(ECO4_RTL_FILES)
+	patch -p1 -d $(ECO4_DIR) < tests/cases/faults/eco3_inverted_bit.patch
+
+# ECO 4 UNDONE
+# Each mend of ECO 4 is taken back in the patched RTL copy of 1.4, and its
+# bench case must fail. The hold edge has two mends, the discard count and
+# the excess flags, and each is taken back alone.
+.PHONY: fault-eco4-undo-write-wait fault-eco4-undo-stale-config fault-eco4-undo-hold-edge-discard \
+  fault-eco4-undo-hold-edge-excess fault-eco4-undo-apb-ready
+fault-eco4-undo-write-wait fault-eco4-undo-stale-config fault-eco4-undo-hold-edge-discard \
+  fault-eco4-undo-hold-edge-excess fault-eco4-undo-apb-ready: fault-eco4-undo-%: $(ECO4_RTL_FILES)
+	patch -p1 -d $(ECO4_DIR) < tests/cases/faults/eco4_undo_$(subst -,_,$*).patch

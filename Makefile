@@ -41,6 +41,15 @@ ECO3_BENCH := $(ECO3_DIR)/tb/expander_tb.sv
 ECO3_SDC_FILES := $(ECO_SDC_FILES:$(ECO_DIR)/%=$(ECO3_DIR)/%)
 ECO3_SDC := $(ECO3_DIR)/constraints/func.sdc
 
+# VERSION 1.4
+# Version 1.4 is the routed database of 1.3 with the functional ECO 4, whose
+# patches apply to the copies of 1.3 under build/eco4.
+ECO4_DIR := build/eco4
+ECO4_RTL_FILES := $(RTL_FILES:%=$(ECO4_DIR)/%)
+ECO4_BENCH := $(ECO4_DIR)/tb/expander_tb.sv
+ECO4_SDC_FILES := $(ECO_SDC_FILES:$(ECO_DIR)/%=$(ECO4_DIR)/%)
+ECO4_SDC := $(ECO4_DIR)/constraints/func.sdc
+
 # RELEASE
 # Sign-off, the views, the test hand-off and the project's checks read the
 # layout of 1.3 with its RTL and constraints.
@@ -63,6 +72,7 @@ include tools/tools.mk
 -include eco/eco1.mk
 -include eco/eco2.mk
 -include eco/eco3.mk
+-include eco/eco4.mk
 
 # SYNTHESIS AND EQUIVALENCE
 .PHONY: synth eq eq-placed eq-final

@@ -130,9 +130,10 @@ multiple of 8. A grid with a zero dimension has no groups.
 
 Each accepted record takes the next slot of a 256-slot ring. After a core
 reset the first record takes slot 0, then slot 1, and so on, wrapping from
-255 to 0. The slot is in flight from the cycle its descriptor is written,
-a few cycles after acceptance, until the record's transfer on the release
-port.
+255 to 0. The slot is in flight from the edge at which its descriptor is
+written, 5 cycles after acceptance or 6 when the write waits behind a
+generator read, until the record's transfer on the release port. A notice for
+the slot that reaches the port before that edge counts as stray.
 
 ``launch_ready`` is high only while all of these hold:
 
@@ -169,10 +170,17 @@ full port go to the other ports, so with one port stalled the other three
 still receive up to three packets a cycle.
 
 The block generates ``LANES`` packets a cycle (a build parameter, 2 to 4).
-Records share a cycle, so no lane idles at a record boundary while the next
-record is known. With every port ready and records of 16 packets (32 x 4 x 1
-groups) presented one every 4 cycles, the block sends ``LANES`` x 8 groups
-every cycle once the first record is under way.
+Records share a cycle. Lanes that a record leaves idle in its last cycle
+take the first packets of the next record if that record reached the
+generator's two-entry queue before any lane ran out of packets, and otherwise
+the next record starts at lane 0 in the cycle after. The queue takes a new
+record at most every other cycle, so from a backlog of written records with
+every port ready, records of fewer than 3 x ``LANES`` packets leave lanes
+idle: records of 2 packets are sent at 1.00 packets a cycle, and records of 3
+at 1.29 (``LANES`` = 2) and 1.50 (``LANES`` = 4). With every port
+ready and records of 16 packets (32 x 4 x 1 groups) presented one every 4
+cycles, the block sends ``LANES`` x 8 groups every cycle once the first record
+is under way.
 
 Retire
 ------
@@ -217,6 +225,9 @@ A record is done when its last group has retired. Its done state is set
 within 4 cycles of the final notice reaching the port, whatever the other
 ports and slots do in those cycles.
 
+While the core is out of reset, each notice is either classified by the
+table above or counted in ``ERR_DISCARDED`` (see Test), never both.
+
 The outcome table holds at any notice rate and for every count. A count of
 8,192 groups or more is kept partly in a refcount bank (slot mod 4), from which
 a slot takes 4,096 groups at a time. The slots of a bank meet there, and the
@@ -235,23 +246,28 @@ generator's reads and the intake's writes (see Descriptor store). A done
 record appears on ``release_valid`` within 8 cycles of the later of two
 events, the notice that completed it reaching the port and the transfer of
 the record before it, plus one cycle for each generator read or intake write
-in that time. There are at most two such accesses for each record accepted,
-and none while no launch arrives. ``release_ready`` is taken to be high in
-that time. A record counts as in flight until its transfer on the release
-port, however long ``release_ready`` is held low, and its slot is free for a
-new record from then on. A launch and a release at the same edge leave the
-count unchanged, so ``launch_ready`` can be high at that edge with as many
-records in flight as ``SLOT_LIMIT``.
+in that time. For a record with no groups or with an error, the first event
+is the write of its descriptor. There are at most two such accesses for each
+record accepted, and a generator read can come long after its record's
+launch. ``release_ready`` is taken to be high in that time. A record counts
+as in flight until its transfer on the release port, however long
+``release_ready`` is held low, and its slot is free for a new record from
+then on. A launch and a release at the same edge leave the count unchanged.
+``launch_ready`` comes from a flop, so it is low at an edge with
+``SLOT_LIMIT`` records in flight, also when a release takes place at that
+edge.
 
 Descriptor store
 ----------------
 
 One single-port store holds the descriptors. Its users, in priority order,
 are the packet generator (one read per record), the intake (one write per
-record) and the release (one read per record). A record is never read before
-its descriptor is written, and its done state is set only once the descriptor
-is written, so a release never returns a stale descriptor. A burst of
-releases gives up one cycle to every launch and every generator read.
+record) and the release (one read per record). A write that loses the port to
+a generator read takes it in the next cycle, so it waits at most one cycle. A
+record is never read before its descriptor is written, and its done state is
+set only once the descriptor is written, so a release never returns a stale
+descriptor. A burst of releases gives up one cycle to every launch and every
+generator read.
 
 Registers
 ---------
@@ -348,7 +364,7 @@ register, or any access to an address not in the table, ends with
 
 A record exceeds the group limit when its count is strictly greater than the
 limit. The limit in force is the one the core holds when the record leaves
-the group-count pipeline, at least 4 cycles after acceptance.
+the group-count pipeline, exactly 4 cycles after acceptance.
 
 The error counters are 32 bits wide, stop at 0xFFFF_FFFF, and are cleared by
 the core reset only. Records in flight counts accepted records that are not
@@ -360,15 +376,18 @@ Configuration
 The configuration is ``CONTROL.enable``, ``SLOT_LIMIT`` and the group limit.
 The APB domain sends all of it to the core as one word after every change of
 any of these registers. The core keeps the last complete word it received and
-uses it for launches accepted from then on. A new word is in force in the
-core at most 40 core cycles after the access phase of the write that changed
-it ends, provided no earlier transfer is still in progress. Records already accepted keep
-their checks. A configuration change while records flow changes nothing for
-records in flight.
+uses it from then on. A new word is in force in the core at most 40 core
+cycles after the access phase of the write that changed it ends, provided no
+earlier transfer is still in progress. Records that have left the group-count
+pipeline keep their checks. A configuration change while records flow changes
+nothing for records in flight.
 
 The core loses its configuration in a core reset and asks for it again with a
 level that stays set until a complete word has arrived, however short the
-reset. ``STATUS[17]`` shows a loaded configuration. Until one has arrived,
+reset. After the reset the core uses no word older than the APB registers as
+the reset ends. A request that the APB domain raised before the reset ended
+is answered without being used, and the APB domain then sends the registers
+again. ``STATUS[17]`` shows a loaded configuration. Until one has arrived,
 ``launch_ready`` stays low.
 
 Resets
@@ -384,15 +403,17 @@ Resets
        the core's error counters and BIST result are cleared. During the reset
        ``launch_ready``, ``dispatchK_valid`` and ``release_valid`` are low,
        and retire notices are discarded without being counted. After it the
-       core asks for the configuration again, and ``launch_ready`` stays low
-       until it has arrived. The APB registers keep their values.
+       core asks for a fresh configuration word (see Configuration), and
+       ``launch_ready`` stays low until it has arrived. The APB registers keep
+       their values.
    * - APB (``apb_rst_n``)
      - The APB registers return to their reset values. The core keeps the
        configuration it holds until the APB domain has left reset and sent
        it the reset values, a few APB cycles later, and uses those for
        launches accepted from then on (with enable 0, no further launch is
-       accepted). Records in flight are not affected. During the reset
-       ``apb_ready`` is low, so no access completes.
+       accepted). Records in flight are not affected. A gate at the port
+       holds ``apb_ready`` low while ``apb_rst_n`` is low, so no access
+       completes in the reset.
    * - TAP (``tap_trst_n``)
      - The TAP goes to Test-Logic-Reset with the IDCODE instruction, and the
        core wrapper is in functional mode while ``tap_trst_n`` is low and
@@ -453,6 +474,15 @@ behind them has left reset (the synchronizer above). The release of
 ``rst_n`` is not tied to the clock. ``dispatchK_data`` and ``release_data``
 are not reset and mean nothing while their valid is low.
 
+``apb_ready`` falls with ``apb_rst_n`` in the same way, through a gate at its
+port in every mode. In func and mbist, sign-off bounds the path from
+``apb_rst_n`` to ``apb_ready`` to what is left of 0.8 APB periods (8 ns)
+after the output budget of ``apb_ready`` (4 ns) and the clock uncertainty,
+which is 3,965 ps. No layout delay is given for it yet. With ``apb_rst_n``
+asserted within 2 ns (0.2 APB periods) of the ``apb_clk`` arrival from which
+the output budgets count, the requester sees ``apb_ready`` low at the next
+``apb_clk`` edge.
+
 A BIST run sets its hold on the functional core at a ``clk`` edge. The three
 outputs are low from the cycle after that edge, and the functional core
 enters reset at the next edge, the first of the hold, so no transfer is taken
@@ -482,8 +512,15 @@ dropped, and retire notices are discarded and counted in ``ERR_DISCARDED``.
 The core must be reset with ``rst_n`` after a run before it takes launches
 again, which also resets the shader arrays, so no notice from a group
 dispatched before the run can reach a new record. The result stays readable
-over the TAP and in ``BIST_STATUS`` until that reset. ``RESET_STATUS[1]``
-shows the hold. ``ERR_DISCARDED`` counts every notice, before any merge.
+over the TAP and in ``BIST_STATUS`` until that reset or the next run, which
+clears it when it starts. ``RESET_STATUS[1]`` shows the hold.
+
+``ERR_DISCARDED`` counts every notice, before any merge, from the one at the
+``clk`` edge that sets the hold. The functional core takes that notice, but
+the reset at the next edge cuts its classification. A notice at an earlier
+edge is classified in full, an excess error included. The core reset that
+ends the hold clears ``ERR_DISCARDED`` with the other counters, and notices
+while the core is in reset are not counted (see Resets).
 
 Every functional port bit of the launch, release, dispatch, retire and APB
 interfaces has a wrapper cell. In functional mode the cells are transparent.

@@ -158,7 +158,8 @@ TDO, and the gate-level BIST check applies the same steps.
      - a run is in progress
    * - 1
      - done
-     - a run has finished since the last core reset
+     - the last run started since the core reset has finished (a new run
+       clears done, pass and the fail bits)
    * - 2
      - pass
      - no fail bit is set (0 while ``done`` is 0)

@@ -37,3 +37,4 @@ views-05-pessimism,models timed with a gate's inputs one at a time on the layout
 eco3-layout,metal-only ECO 3 on the layout of 1.2 (636 nets rerouted clear of the trunks; 56 trunks back on their rule; 0 um inside the rule spacing; sign-off slack check),7.8,0.0,7.8,0,0,9404.5,69144
 eco2-on-1.3,signoff/expander_eco2.toml on the tree of 1a7b5e1 (lock design rebuilt frozen equiv pass; goals fail on 694 nets rerouted against 1.1),,,,,,,
 eco3-signoff,whole sign-off of 1.3 (make signoff on 29966fe: 31 passed, record missing; then --record: SIGNOFF PASS; own checks pass),7.8,0.0,7.8,0,0,9404.5,69144
+eco4-bench,bench cases for D1 to D4 (each fails on the RTL of 1.3 and passes on 1.4 at LANES 2 and 4; all twelve runs pass on 1.4),,,,,,,

@@ -22,24 +22,40 @@ $(ECO4_SYNTH_NETLIST): tools/synth.tcl $(ECO4_RTL_FILES) $(ECO4_SDC_FILES)
 
 # FUNCTIONAL PATCH
 # The endpoints whose function differs between the netlist of the patched RTL
-# and the routed netlist of 1.3, and the new netlist's cones for them, as
-# edits of the routed database. The scan outputs are left out, since the
-# chains exist only in the layout.
+# and the routed netlist of 1.3. Those that moving pins between existing nets
+# mends, as in ECO 2 and ECO 3, are mended so; the finder leaves the others
+# listed as without a metal-only patch and exits with 1, which is the only
+# failure taken here. The new netlist's cones for the rest are then copied
+# into the rewired netlist, as in ECO 1, whose check against a synthesized
+# netlist the finder has already made. The scan outputs are left out, since
+# the chains exist only in the layout.
 ECO4_PATCH := $(ECO4_DIR)/patch/patch.tcl
 ECO4_PATCHED_NETLIST := $(ECO4_DIR)/patch/patched.v
+ECO4_REWIRE := $(ECO4_DIR)/patch/rewire.tcl
+ECO4_REWIRED_NETLIST := $(ECO4_DIR)/patch/rewired.v
 
-$(ECO4_PATCH) $(ECO4_PATCHED_NETLIST) &: scripts/eco_cones.py $(ECO3_SYNTH_NETLIST) $(ECO4_SYNTH_NETLIST) \
-  $(FLOW_DIR)/eco3.v
+$(ECO4_REWIRE) $(ECO4_REWIRED_NETLIST) &: scripts/eco_rewire.py scripts/eco_cones.py $(ECO3_SYNTH_NETLIST) \
+  $(ECO4_SYNTH_NETLIST) $(FLOW_DIR)/eco3.v $(FLOW_DIR)/eco3.def
 	mkdir -p $(@D)
-	python3 scripts/eco_cones.py --old $(ECO3_SYNTH_NETLIST) --new $(ECO4_SYNTH_NETLIST) --layout $(FLOW_DIR)/eco3.v \
+	status=0; python3 scripts/eco_rewire.py --old $(ECO3_SYNTH_NETLIST) --new $(ECO4_SYNTH_NETLIST) --layout $(FLOW_DIR)/eco3.v \
+	  --def $(FLOW_DIR)/eco3.def --liberty $(LIBERTY_FILES) --skip-ports 'scan_out\[\d+\]' \
+	  --tcl $(ECO4_REWIRE) --report $(@D)/rewire.json --netlist $(ECO4_REWIRED_NETLIST) > $(@D)/rewire.log 2>&1 || status=$$?; \
+	  tail -n 12 $(@D)/rewire.log; test $$status = 0 -o $$status = 1
+	python3 -c 'import json, sys; r = json.load(open(sys.argv[1])); \
+	  sys.exit(0 if sorted(r["endpoints_wrong_after_patch"]) == sorted(r["endpoints_without_metal_patch"]) else \
+	  "eco4: the rewiring left endpoints wrong that it counts as mended")' $(@D)/rewire.json
+
+$(ECO4_PATCH) $(ECO4_PATCHED_NETLIST) &: scripts/eco_cones.py $(ECO4_REWIRED_NETLIST) $(ECO4_SYNTH_NETLIST)
+	mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(ECO4_REWIRED_NETLIST) --new $(ECO4_SYNTH_NETLIST) --layout $(ECO4_REWIRED_NETLIST) \
 	  --liberty $(LIBERTY_FILES) --skip-ports 'scan_out\[\d+\]' --prefix eco4 \
 	  --tcl $(ECO4_PATCH) --report $(@D)/report.json --netlist $(ECO4_PATCHED_NETLIST) 2>&1 | tee $(@D)/patch.log
 
 .PHONY: eco4-patch
 eco4-patch: $(ECO4_PATCH)
 
-# The routed netlist of 1.3 with the patch applied is proved equal to the
-# netlist of the patched RTL before the database is edited.
+# The routed netlist of 1.3 with the rewiring and the cones applied is proved
+# equal to the netlist of the patched RTL before the database is edited.
 $(ECO4_DIR)/patch/proved: $(ECO4_PATCH) $(ECO4_PATCHED_NETLIST) $(ECO4_SYNTH_NETLIST)
 	rm -f $@
 	$(MAKE) --no-print-directory eq-netlists-run EQ_NETLIST=$(ECO4_PATCHED_NETLIST) EQ_GOLDEN=$(ECO4_SYNTH_NETLIST)
@@ -50,7 +66,7 @@ $(ECO4_DIR)/patch/proved: $(ECO4_PATCH) $(ECO4_PATCHED_NETLIST) $(ECO4_SYNTH_NET
 # routes of the patch's cells alone; the detailed routes of the touched nets
 # in the session in which every other net's wires are fixed and the trunks
 # keep their rule spacing; the splice, fill, checks and the outputs.
-ECO4_INPUTS := eco/eco4.tcl $(BACKEND_COMMON) $(ECO4_SDC_FILES) $(ECO4_PATCH) $(FLOW_DIR)/eco3_finish.stamp
+ECO4_INPUTS := eco/eco4.tcl scripts/eco_wires.py $(BACKEND_COMMON) $(ECO4_SDC_FILES) $(ECO4_REWIRE) $(ECO4_PATCH) $(FLOW_DIR)/eco3_finish.stamp
 ECO4_ROUTE_INPUTS := eco/eco_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/eco4.stamp
 ECO4_FINISH_INPUTS := eco/eco4_finish.tcl $(PNR_ROUTED_REPAIR) scripts/eco_splice.py $(BACKEND_COMMON) \
   $(ECO4_SDC_FILES) $(FLOW_DIR)/eco4_route.stamp
@@ -60,8 +76,11 @@ $(FLOW_DIR)/eco4_route.stamp: $(ECO4_ROUTE_INPUTS)
 $(FLOW_DIR)/eco4_finish.stamp: $(ECO4_FINISH_INPUTS)
 
 $(FLOW_DIR)/10_eco4_unrouted.def $(FLOW_DIR)/10_eco4.guide $(FLOW_DIR)/10_eco4_rerouted.txt \
-  $(FLOW_DIR)/10_eco4_removed.txt &: $(FLOW_DIR)/eco4.stamp | $(FLOW_DIR)/eco3.odb $(ECO4_DIR)/patch/proved
-	$(BACKEND_ENV) SDC=$(ECO4_SDC) ECO_PATCH=$(ECO4_PATCH) $(PNR) eco/eco4.tcl 2>&1 | tee $(FLOW_DIR)/logs/10_eco4.log
+  $(FLOW_DIR)/10_eco4_removed.txt &: $(FLOW_DIR)/eco4.stamp | $(FLOW_DIR)/eco3.odb $(FLOW_DIR)/eco3.def \
+  $(ECO4_DIR)/patch/proved
+	$(BACKEND_ENV) SDC=$(ECO4_SDC) ECO_REWIRE=$(ECO4_REWIRE) ECO_PATCH=$(ECO4_PATCH) $(PNR) eco/eco4.tcl 2>&1 | tee $(FLOW_DIR)/logs/10_eco4.log
+	python3 scripts/eco_wires.py --layout $(FLOW_DIR)/10_eco4_unwired.def --start $(FLOW_DIR)/eco3.def \
+	  --touched $(FLOW_DIR)/10_eco4_rerouted.txt --output $(FLOW_DIR)/10_eco4_unrouted.def 2>&1 | tee -a $(FLOW_DIR)/logs/10_eco4.log
 
 $(FLOW_DIR)/10_eco4_routed.def: $(FLOW_DIR)/eco4_route.stamp | $(FLOW_DIR)/10_eco4_unrouted.def
 	$(call eco_route_passes,10_eco4,ECO_TRUNK_SPACING=1)

@@ -129,10 +129,26 @@ set clock_layers {M4 M7}
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.10
 
+# GLOBAL ROUTES OF 1.3
+# The database of 1.3 was read from a DEF and holds no global routes, and the
+# global router passes over nets with detailed wires, so the patch's routes
+# would not see the other nets and the repair would time them without wire.
+# Every net is therefore routed globally from scratch here, with the signal
+# wires taken off in this session. The make rule gives the nets that the ECO
+# leaves alone their wires of 1.3 again (scripts/eco_wires.py).
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -allow_congestion -congestion_report_file $out/10_eco4_congestion_start.rpt
+
 # FUNCTIONAL PATCH
-# The new cells of the patch start at the mean place of the cells that they
+# The pins that the rewiring moves between existing nets, then the cones of
+# the patch. The new cells start at the mean place of the cells that they
 # connect to, nearest first from the existing logic, and are then legalized.
 global_route -start_incremental
+source $::env(ECO_REWIRE)
 source $::env(ECO_PATCH)
 puts "eco4: [llength $eco_cells] cells from the patch"
 
@@ -304,9 +320,11 @@ puts "eco4: $added cells added, [llength $removed] removed, $resized resized, $d
 
 # HAND-OFF TO ROUTING
 # The detailed router also rewires nets near a change, so the touched nets are
-# routed in a session of their own (eco_route.tcl), from this layout, in which
-# every other net's wires are fixed shapes and the tracks beside the clock
-# trunks are blocked. Their global routes go with them.
+# routed in a session of their own (eco_route.tcl), from this layout with the
+# wires of 1.3 given back to every other net, in which those wires are fixed
+# shapes and the tracks beside the clock trunks are blocked. The global
+# routes of every net go with it, since the session may free a net beside a
+# shut-in pin.
 write_guides $out/10_eco4.guide
 write_db $out/10_eco4_unrouted.odb
-write_def $out/10_eco4_unrouted.def
+write_def $out/10_eco4_unwired.def

@@ -1,15 +1,14 @@
 --- a/rtl/core_registers.sv
 +++ b/rtl/core_registers.sv
-@@ -4,6 +4,8 @@
+@@ -4,6 +4,7 @@
  (
    input  logic                   clk,
    input  logic                   rst_n,
 +  input  logic                   core_in_reset,  // the core reset of the previous cycle
-+  input  logic                   func_rst_n,
    input  logic                   func_in_reset,
  
    input  logic                   cfg_req,
-@@ -77,6 +79,10 @@
+@@ -77,6 +78,10 @@
    // cfg_needed is a level so that the APB side sees even a reset shorter
    // than its own clock period. It falls with the acknowledge of the first
    // complete transfer, after the APB side has had the level in view.
@@ -20,7 +19,7 @@
    always_ff @(posedge clk) begin
      if (!rst_n) begin
        cfg_ack <= 1'b0;
-@@ -84,10 +90,11 @@
+@@ -84,10 +89,11 @@
        cfg_loaded <= 1'b0;
      end else if (cfg_req_seen && !cfg_ack) begin
        cfg_ack <= 1'b1;
@@ -34,31 +33,26 @@
      end
    end
  
-@@ -129,8 +136,10 @@
-   end
- 
-   // ERROR EVENTS
--  // Notices are counted as discarded in the cycle after they reach the port,
--  // when func_in_reset shows whether the retire register took them.
-+  // Notices are counted as discarded in the cycle after they reach the port.
-+  // The retire register drops a notice at an edge at which the functional
-+  // core is in reset (func_in_reset), and the reset at the next edge cuts the
-+  // classification of a notice that it took (func_rst_n low).
-   always_ff @(posedge clk) begin
-     if (!rst_n) begin
-       descriptor_event <= 1'b0;
-@@ -151,7 +160,7 @@
- 
-   always_comb begin
-     discarded_events = '0;
--    if (func_in_reset) begin
-+    if (func_in_reset || !func_rst_n) begin
-       for (int port = 0; port < PORTS; port++)
-         discarded_events = discarded_events + 3'(retire_seen[port]);
-     end
 --- a/rtl/expander.sv
 +++ b/rtl/expander.sv
-@@ -269,11 +269,18 @@
+@@ -89,9 +89,15 @@
+ 
+   assign func_rst_n = core_rst_n & ~bist_hold;
+ 
++  // func_in_reset rises at the edge at which a BIST run sets its hold, one
++  // edge before the functional core takes the reset. A retire notice taken at
++  // that edge has its classification cut by that reset, so it counts as
++  // discarded instead.
++  logic bist_starting;   // a BIST run sets the hold at the next edge
++
+   always_ff @(posedge clk) begin
+     core_in_reset <= ~core_rst_n;
+-    func_in_reset <= ~func_rst_n;
++    func_in_reset <= ~func_rst_n | bist_starting;
+   end
+ 
+   // TAP
+@@ -269,11 +275,18 @@
      .func_out   ({core_apb_wdata, core_apb_addr, core_apb_write, core_apb_enable, core_apb_sel})
    );
  
@@ -78,16 +72,15 @@
    );
  
    // APB REGISTERS AND CROSSINGS
-@@ -324,6 +331,8 @@
+@@ -324,6 +337,7 @@
    core_registers u_core_registers (
      .clk               (clk),
      .rst_n             (core_rst_n),
 +    .core_in_reset     (core_in_reset),
-+    .func_rst_n        (func_rst_n),
      .func_in_reset     (func_in_reset),
      .cfg_req           (cfg_req),
      .cfg_word          (cfg_word),
-@@ -445,6 +454,7 @@
+@@ -445,6 +459,7 @@
      .store_rd_slot (gen_rd_slot),
      .store_rd_grant(gen_rd_grant),
      .store_rd_data (store_rdata),
@@ -95,7 +88,7 @@
      .hold          (generator_hold),
      .lane_valid    (lane_valid),
      .lane_slot     (lane_slot),
-@@ -542,6 +552,7 @@
+@@ -542,6 +557,7 @@
    refcount_slots u_slots (
      .clk                (clk),
      .rst_n              (func_rst_n),
@@ -103,6 +96,14 @@
      .init_valid         (init_valid),
      .init_slot          (init_slot),
      .init_count         (init_count),
+@@ -628,6 +644,7 @@
+     .pass        (bist_pass),
+     .fail        (bist_fail),
+     .hold        (bist_hold),
++    .starting    (bist_starting),
+     .bist_active (bist_active),
+     .bist_clear  (bist_clear),
+     .bist_write  (bist_write),
 --- a/rtl/index_generator.sv
 +++ b/rtl/index_generator.sv
 @@ -12,6 +12,7 @@
@@ -135,6 +136,24 @@
        read_pending <= read_granted;
      end
    end
+--- a/rtl/mbist_controller.sv
++++ b/rtl/mbist_controller.sv
+@@ -10,6 +10,7 @@
+   output logic              pass,
+   output logic [MACROS-1:0] fail,
+   output logic              hold,
++  output logic              starting,
+   output logic              bist_active,
+   output logic              bist_clear,
+   output logic              bist_write,
+@@ -40,6 +41,7 @@
+   end
+ 
+   assign start_run = start_sync & ~start_last & ~running;
++  assign starting = start_run;
+ 
+   // MARCH ELEMENTS
+   localparam logic [2:0] W0_UP     = 3'd0;
 --- a/rtl/refcount_slots.sv
 +++ b/rtl/refcount_slots.sv
 @@ -4,6 +4,7 @@

@@ -13,17 +13,21 @@ gds = "build/flow/signoff.gds"
 # cell that the patch left without loads and the ECO removed.
 
 # SIZE OF THE ECO
-# Set from the functional patch before the layout run: it copies 759 cells
-# and 228 inverters from the netlist of 1.4, removes 716 cells of 1.3 and
-# gives 3,028 nets new pins. Repair may add a quarter again in buffers and
-# nets, as the goals of ECO 1 allowed. No cell of 1.3 moves or changes size.
+# Set from the functional patch before the layout run. The rewiring moves 3
+# pins of 1.3 onto the core reset's tree (4 nets), and the cones copy 16
+# cells and an inverter from the netlist of 1.4, remove 8 cells of 1.3 and
+# give 59 nets new pins. Repair may add up to 20 buffers and their nets. The
+# routing session may free fixed nets beside a new cell's shut-in pins: up to
+# four for each of the 17 new cells, an allowance chosen for a patch this
+# small rather than taken from an earlier run. No cell of 1.3 moves or
+# changes size.
 [[goal]]
 figure = "cells_added"
-max = 1234
+max = 37
 
 [[goal]]
 figure = "cells_removed"
-max = 716
+max = 8
 
 [[goal]]
 figure = "cells_resized"
@@ -35,7 +39,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 3785
+max = 151
 
 # POWER
 # Each bump feeds the M9 straps of its net under its 16 um pad, at points 4 um

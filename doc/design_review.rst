@@ -655,3 +655,77 @@ given, and J6, J8 and J9 in the records.
        configuration holds 13 and run release-1.2b reports 13 of 13.
      - Corrected, with the run named.
      - Runs eco2-signoff and release-1.2b.
+
+Post-release review (version 1.4)
+---------------------------------
+
+These faults of release 1.3 were found after its release, by simulation of
+its RTL against the interface notes and the plan. They are fixed in version
+1.4 by ECO 4, a functional change on the layout of 1.3, and each bench case
+fails on 1.3 and passes on 1.4 (run eco4-bench). The planted faults take
+each fix back out of a copy of the 1.4 RTL.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 7 30 30 28
+
+   * - id
+     - sev
+     - failing case
+     - fix
+     - covered by
+   * - K1
+     - medium
+     - Records that send no packets leave the generator's row register at
+       once, so its reads of the store follow each other in every cycle and
+       the intake's write waits behind all of them. ``launch_ready`` stayed
+       low for 56 cycles at ``LANES`` = 2 (60 at 4), against a launch every
+       4 cycles.
+     - A generator read that a waiting write lost to is never followed by
+       another in the next cycle, so the write waits at most one cycle.
+     - ``launch_gaps`` in the ``launch_rate`` run, fault
+       ``eco4_write_wait``.
+   * - K2
+     - high
+     - A configuration written during a core reset was not used after it:
+       the core took the word of a request that the APB domain raised while
+       the core was in reset, and launches went on with enable 1 or with the
+       old group limit for about 50 cycles.
+     - A request already high as the core leaves reset does not mark its
+       word loaded and leaves ``cfg_needed`` high, so the APB domain sends
+       the registers again before the core takes a launch.
+     - ``reset_config`` in the ``resets`` run, fault ``eco4_stale_config``.
+   * - K3
+     - low
+     - The notices at the ``clk`` edge that sets a BIST hold were counted
+       nowhere: the retire registers took them, the functional reset at the
+       next edge cleared their classification, and the discard count looked
+       only at the edges inside the hold. An excess notice at the edge
+       before was cut the same way.
+     - Notices are counted as discarded from the edge that sets the hold,
+       and the excess flags are cleared by the core reset alone.
+     - ``hold_notices`` in the ``bist`` run, faults
+       ``eco4_hold_edge_discard`` and ``eco4_hold_edge_excess``.
+   * - K4
+     - low
+     - ``apb_ready`` fell only at the first ``apb_clk`` edge of an APB reset,
+       so an access completed at that edge, after the reset had undone it.
+     - ``apb_ready`` passes an AND gate on ``apb_rst_n`` at its port, behind
+       its wrapper cell, with a bound in func and mbist. External test's
+       reset pattern holds ``apb_rst_n`` low too and checks the gate.
+     - ``apb_reset_ready`` in the ``errors`` run and the check at every
+       ``apb_clk`` edge, faults ``eco4_apb_ready`` and
+       ``eco4_apb_port_gate``, ``make check-svf-reset-bad``.
+   * - K5
+     - low
+     - Nine sentences of the interface, TAP and integration notes and the
+       README were false, disagreed with each other or left a figure open:
+       when a record is known to the lanes, releases while no launch
+       arrives, ``launch_ready`` at ``SLOT_LIMIT``, when the group limit
+       applies, the first event of a record without notices, when a slot is
+       in flight, BIST ``done``, the build's ``LANES``, and the source of
+       the ``scan_in`` hold figure.
+     - Each sentence states what the design does, with the figure checked
+       against the RTL of 1.4 by reading it and, for rates and latencies,
+       by short simulations.
+     - Documents only; no run record.

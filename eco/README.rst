@@ -108,3 +108,83 @@ mends the most endpoints is taken first, and each way is proved on the
 endpoints that it mends. For 1.2 it moves one pin: the gate that formed the
 OR, a NOR2 shared by the six outputs, takes the ``rst_n`` net on both
 inputs.
+
+ECO 3
+=====
+
+ECO 3 turns version 1.2 into version 1.3 in metal alone: the signal nets
+inside a clock trunk's rule spacing are routed again with the tracks beside
+the trunks blocked (``ECO_TRUNK_SPACING=1`` in ``eco_route.tcl``), and the
+trunk nets that ECO 1 tapered go back on their rule.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+   * - eco3_bench.patch, eco3_constraints.patch
+     - the IDCODE pass-through words, and the reset rule counted from the
+       late clock arrival
+   * - eco3_nets.txt
+     - the nets to route again and to take off the taper, committed with the
+       goals
+   * - eco3.mk, eco3.tcl, eco3_finish.tcl
+     - the copies, the net lists, the rewiring, the finish with the taper
+       restored and the base layers checked, the start check and the picture
+   * - design_eco3.json, start_eco3.sha256
+     - the design description of 1.3, and the SHA-256 of the 1.2 DEF and
+       netlist
+
+ECO 4
+=====
+
+ECO 4 turns version 1.3 into version 1.4 with a functional change on the
+routed database of 1.3, as ECO 1 did on that of 1.0. Its patches apply to
+the copies of 1.3 under build/eco4 (``make eco4-sources``), and the stage
+starts from the 1.3 database, which make rebuilds from the 1.0 database and
+ECO 1 to ECO 3 and checks against the 1.3 release checksums (``make
+eco4-start-check``). The scripts of the earlier ECOs stay as they are, so
+that each earlier layout rebuilds to its checksums.
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - what it holds
+     - why
+   * - eco4_rtl.patch
+     - the generator gives up the store port for a cycle after a read that
+       a waiting intake write lost to; a configuration request already high
+       as the core leaves reset does not mark its word loaded; a notice at
+       the edge that sets a BIST hold counts as discarded, and the excess
+       flags clear only in a core reset; ``apb_ready`` is gated by
+       ``apb_rst_n`` at its port
+     - defects D1 to D4 of 1.3 (design review, 1.3 review), with no register
+       added
+   * - eco4_bench.patch
+     - cases ``launch_gaps``, ``reset_config``, ``hold_notices`` and
+       ``apb_reset_ready`` at the end of the ``launch_rate``, ``resets``,
+       ``bist`` and ``errors`` runs, and a check in every run that
+       ``apb_ready`` is low at each ``apb_clk`` edge in an APB reset
+     - each case fails on 1.3 and passes on 1.4 (run eco4-bench)
+   * - eco4_constraints.patch
+     - the bound from ``apb_rst_n`` to ``apb_ready`` in func and mbist
+     - the requester must see ``apb_ready`` low at the first edge of the
+       reset
+   * - design_eco4.json
+     - the design description of 1.4
+     - read by signoff/expander_eco4.toml
+   * - eco4.mk, eco4.tcl, eco4_finish.tcl
+     - the copies and their synthesis, the pin moves from
+       ``scripts/eco_rewire.py`` and the cones from ``scripts/eco_cones.py``
+       for the endpoints that pin moves cannot mend, and their proof; the
+       stage on the 1.3 database (edits, global routes of every net,
+       placement, repair), the 1.3 wires given back to the nets left alone
+       (``scripts/eco_wires.py``), the routing session with the trunks'
+       spacing kept, the splice and finish, the [frozen] table, the start
+       check and the picture
+     - ``make eco4``, ``make eco4-start-check``, ``make
+       eco4-frozen-table-commit``, ``make eco4-picture``
+   * - start_eco4.sha256
+     - the SHA-256 of the 1.3 DEF and netlist from the 1.3 release notes
+     - the stage starts only from that database

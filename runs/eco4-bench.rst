@@ -16,8 +16,12 @@ rule of the interface notes or of the plan:
 
 The bench patch ``eco/eco4_bench.patch`` adds one case for each, at the end
 of an existing run, since sign-off allows twelve runs and the bench has
-twelve. The RTL of ECO 4 (``eco/eco4_rtl.patch``, commit e593245) mends all
-four.
+twelve. The RTL of ECO 4 (``eco/eco4_rtl.patch``) mends all four. The
+results below were first taken on its first form (commit e593245), which
+counted the notice at the hold edge in the discard counter's own logic, and
+taken again on its final form (commit ce6c343), which does it through
+``func_in_reset``: the twelve runs pass there and each of the five faults
+fails its case.
 
 .. list-table::
    :header-rows: 1

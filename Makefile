@@ -52,13 +52,13 @@ ECO4_SDC := $(ECO4_DIR)/constraints/func.sdc
 
 # RELEASE
 # Sign-off, the views, the test hand-off and the project's checks read the
-# layout of 1.3 with its RTL and constraints.
-RELEASE_LAYOUT := eco3
-RELEASE_DIR := $(ECO3_DIR)
-RELEASE_RTL_FILES := $(ECO3_RTL_FILES)
-RELEASE_SDC := $(ECO3_SDC)
-RELEASE_SDC_FILES := $(ECO3_SDC_FILES)
-SIGNOFF_CONFIG := signoff/expander_eco3.toml
+# layout of 1.4 with its RTL and constraints.
+RELEASE_LAYOUT := eco4
+RELEASE_DIR := $(ECO4_DIR)
+RELEASE_RTL_FILES := $(ECO4_RTL_FILES)
+RELEASE_SDC := $(ECO4_SDC)
+RELEASE_SDC_FILES := $(ECO4_SDC_FILES)
+SIGNOFF_CONFIG := signoff/expander_eco4.toml
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -112,11 +112,11 @@ macro-libs: $(MACRO_LIBS)
 signoff-validate:
 	signoff validate $(SIGNOFF_CONFIG)
 
-signoff-design: eco3-sources
+signoff-design: eco4-sources
 	signoff run $(SIGNOFF_CONFIG) --only lock,design --out build/signoff-design -j 4
 
 EARLY_INPUT ?= $(SYNTH_NETLIST)
-signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco3-sources
+signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco4-sources
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out build/signoff-early -j 4
 
 # The whole sign-off from a clean checkout: every result is rebuilt up to the
@@ -124,16 +124,17 @@ signoff-early: $(EARLY_INPUT) $(MACRO_LIBS) eco3-sources
 # checks run. Both run even when the first fails, and the target fails if
 # either did. SIGNOFF_ARGS=--record renews runs/signoff.csv.
 SIGNOFF_ARGS ?=
-signoff: $(MACRO_LIBS) eco3-sources $(ECO3_SYNTH_NETLIST) eco2-start-check eco3-start-check
+signoff: $(MACRO_LIBS) eco4-sources $(ECO4_SYNTH_NETLIST) $(ECO4_FROZEN_TABLE) eco2-start-check eco3-start-check \
+  eco4-start-check
 	status=0; signoff run $(SIGNOFF_CONFIG) -j 4 $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory checks || status=1; exit $$status
 
 # CI
 # Every landing: the model's tests, the sign-off command's source checks of
-# 1.3 (the lock, and the patched RTL and bench with mutants and coverage),
+# 1.4 (the lock, and the patched RTL and bench with mutants and coverage),
 # the frozen flow through placement with its floorplan rules (and their
 # failing case), equivalence of the placed netlist, and the constraints of
-# every mode of 1.3 on its synthesized netlist. Each step runs even when an
+# every mode of 1.4 on its synthesized netlist. Each step runs even when an
 # earlier one fails, and the last line counts them.
 CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
@@ -142,14 +143,14 @@ CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 ci-model:
 	python3 -m pytest -q model
 
-ci-signoff: eco3-sources
+ci-signoff: eco4-sources
 	signoff run $(SIGNOFF_CONFIG) --only $(CI_SIGNOFF_CHECKS) --out build/signoff-ci -j 4
 
-# The constraints of 1.3 are judged on its synthesized netlist, which holds
+# The constraints of 1.4 are judged on its synthesized netlist, which holds
 # the port gates that the reset-to-output paths run through; the placed
 # design of 1.0 has no such path.
-ci-early: $(ECO3_SYNTH_NETLIST) $(MACRO_LIBS) eco3-sources
-	signoff run $(SIGNOFF_CONFIG) --early $(ECO3_SYNTH_NETLIST) --out build/signoff-early -j 4
+ci-early: $(ECO4_SYNTH_NETLIST) $(MACRO_LIBS) eco4-sources
+	signoff run $(SIGNOFF_CONFIG) --early $(ECO4_SYNTH_NETLIST) --out build/signoff-early -j 4
 
 ci:
 	@mkdir -p build/ci

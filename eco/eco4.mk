@@ -109,7 +109,8 @@ eco4-frozen-table-commit: $(ECO4_FROZEN_TABLE)
 
 $(ECO4_FROZEN_TABLE): scripts/frozen_table.py $(FLOW_DIR)/eco4.odb $(FLOW_DIR)/10_eco4_removed.txt $(FLOW_DIR)/eco3.def
 	python3 scripts/frozen_table.py --removed $(FLOW_DIR)/10_eco4_removed.txt --start $(FLOW_DIR)/eco3.def \
-	  --keep ports pins pin_order outline clock_tree placement --reason "$(ECO4_FROZEN_REASON)" --output $@
+	  --keep ports pins pin_order outline clock_tree placement --reason "$(ECO4_FROZEN_REASON)" \
+	  --target eco4-frozen-table --output $@
 
 # START DATABASE
 # ECO 4 starts from the layout of 1.3, rebuilt by make from the 1.0 database

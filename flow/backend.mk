@@ -115,7 +115,7 @@ $(FLOW_DIR)/signoff.def $(FLOW_DIR)/signoff.gds &: $(FLOW_DIR)/$(SIGNOFF_SOURCE)
 
 signoff: signoff-layout views
 
-signoff-timing: signoff-layout $(MACRO_LIBS) eco3-sources
+signoff-timing: signoff-layout $(MACRO_LIBS) eco4-sources
 	signoff run $(SIGNOFF_CONFIG) --only slack,electrical,clocks --out build/signoff-timing
 
 # HAND-OFF VIEWS

@@ -305,10 +305,10 @@ in phase: ``apb_clk`` may arrive at most 40 ps before ``clk`` and at most
 80 ps after it (35 ps before at 1.1 and 1.2, 45 ps at 1.0). The limit is
 hold on crossings that are synchronized in functional operation but are
 single-cycle paths in capture (the APB read address into the core's read
-data, 45.6 ps of slack at FF with no skew), and on ``scan_in`` into the
-first ``apb_clk`` flops of chains 9 to 16 (84.9 ps). The lockup latches alone
+data, 45.5 ps of slack at FF with no skew), and on ``scan_in`` into the
+first ``apb_clk`` flops of chains 9 to 16 (85.0 ps). The lockup latches alone
 tolerate about 4.8 ns either way. The figures come from ``make test-handoff``
-on the layout of 1.3 (run eco3-layout), timed with the flow's extraction at
+on the layout of 1.4 (run eco4-layout), timed with the flow's extraction at
 SS and FF and sign-off's uncertainties, and are given crossing by crossing in
 the production test notes.
 

@@ -181,15 +181,15 @@ that each worst slack follows the latency to 0.1 ps.
      - ``scan_lockup_14_5`` to ``u_intake.tree_sum[19]``
    * - ``apb_clk`` flops to ``clk`` flops
      - hold
-     - 45.6 ps (FF)
-     - ``u_apb.read_addr[5]`` to ``u_core_registers.read_data[0]``
+     - 45.5 ps (FF)
+     - ``u_apb.read_addr[5]`` to ``u_core_registers.read_data[2]``
    * - ``clk`` flops to ``apb_clk`` flops
      - hold
-     - 102.2 ps (FF)
-     - ``core_in_reset`` to ``u_apb.u_in_reset_sync.first``
+     - 106.7 ps (FF)
+     - ``u_core_registers.read_ack`` to ``u_apb.u_read_ack_sync.first``
    * - ports timed on ``clk`` to ``apb_clk`` flops
      - hold
-     - 84.9 ps (FF)
+     - 85.0 ps (FF)
      - ``scan_in[10]`` to the scan input of ``u_apb.read_addr[7]``
 
 Every setup slack of a crossing is above 4.8 ns. The lockup latches alone
@@ -200,14 +200,14 @@ into the first ``apb_clk`` flops of chains 9 to 16.
 
 The rule for the tester and the chip is therefore: ``apb_clk`` may reach the
 block at most 40 ps before ``clk`` and at most 80 ps after it. The window
-from timing is -45.6 ps to +84.9 ps with the port paths, and -45.6 ps to
-+102.2 ps for the block's own crossings (``make test-handoff`` on the layout
-of 1.3, run eco3-layout, ``clock_skew.csv``). At 1.1 and 1.2 the rule
+from timing is -45.5 ps to +85.0 ps with the port paths, and -45.5 ps to
++106.7 ps for the block's own crossings (``make test-handoff`` on the layout
+of 1.4, run eco4-layout, ``clock_skew.csv``). At 1.1 and 1.2 the rule
 allowed only 35 ps before ``clk``, because ECO 1's routing had laid wires
 beside the ``clk`` trunks and their coupling made ``clk`` reach the read
 data flops 9.7 ps later (run eco2-g2-hold-trace). ECO 3 cleared the trunks,
 and the hold of the APB read address into the core's read data at FF is
-back to 45.6 ps, against 46.8 ps at 1.0.
+45.5 ps at 1.4, against 46.8 ps at 1.0.
 
 Core wrapper
 ------------
@@ -272,11 +272,11 @@ place of ``wrapper_intest.svf``:
    capture pulse. The input cells take the ports.
 3. Shift out with ``scan_en`` at 1 and compare the input cells.
 
-From version 1.2 on, ``rst_n`` must be high through the load and the
-capture of every external test pattern except the reset pattern below. The
-scan protocol lets ``rst_n`` take pattern values at the capture, but in
-external test a low ``rst_n`` pulls the handshake outputs low at the ports
-whatever their cells hold.
+``rst_n`` and ``apb_rst_n`` must be high through the load and the capture of
+every external test pattern except the reset pattern below. The scan
+protocol lets them take pattern values at the capture, but in external test
+a low ``rst_n`` pulls the handshake outputs low at the ports whatever their
+cells hold, and a low ``apb_rst_n`` pulls ``apb_ready`` low.
 
 ``scan_en`` is not held by the external test constraints, since it changes
 between load and capture. The wrapper cells run on copies of ``clk`` and
@@ -288,24 +288,23 @@ Reset pattern of external test
 
 ``launch_ready``, ``release_valid`` and ``dispatch0_valid`` to
 ``dispatch3_valid`` pass an AND gate on ``rst_n`` at the port, behind their
-output cells, so that they fall in the cycle in which ``rst_n`` falls. In
-1.1 the gate took ``rst_n | wrapper_extest``, which held it open in external
-test, and no pattern could see a stuck-at-1 on its ``rst_n`` leg. That fault
-would leave the six outputs open while the core is in reset, and a
-neighbour could take a transfer from a core that has dropped its state. In
-1.2 the gate takes ``rst_n`` alone in every mode, and one pattern checks
-it.
+output cells, so that they fall in the cycle in which ``rst_n`` falls, and
+``apb_ready`` passes one on ``apb_rst_n``. Each gate takes its reset alone in
+every mode. A stuck-at-1 on a gate's reset leg would leave its output open
+while the logic behind it is in reset, and a neighbour could take a transfer
+from logic that has dropped its state, so one pattern checks all seven
+gates.
 
 The reset pattern loads every one of the 616 output cells with 1 and every
-other flop of the chains with 0, with ``rst_n`` low throughout. The six
-handshake outputs must then read 0 at the capture and the other 610
-outputs their loaded 1. The SVF cannot drive ``rst_n``, so the tester holds
-it, as the file's first comment lines also say. The core flops have
-synchronous resets and the wrapper cells none, so the chains shift with
-``rst_n`` low.
+other flop of the chains with 0, with ``rst_n`` and ``apb_rst_n`` low
+throughout. The six handshake outputs and ``apb_ready`` must then read 0 at
+the capture and the other 609 outputs their loaded 1. The SVF cannot drive
+the resets, so the tester holds them, as the file's first comment lines also
+say. The core and APB flops have synchronous resets and the wrapper cells
+none, so the chains shift with the resets low.
 
-1. Hold ``rst_n`` low from before the TAP reset until after the capture.
-   Keep ``apb_rst_n``, ``scan_mode`` and ``scan_en`` high, and ``clk`` and
+1. Hold ``rst_n`` and ``apb_rst_n`` low from before the TAP reset until after
+   the capture. Keep ``scan_mode`` and ``scan_en`` high, and ``clk`` and
    ``apb_clk`` on one tester clock as in the scan protocol.
 2. Apply ``wrapper_extest_reset.svf``. It resets the TAP, loads
    WRAPPER_EXTEST (``1001``) and compares 5 TDO bits, like
@@ -324,7 +323,7 @@ synchronous resets and the wrapper cells none, so the chains shift with
 
    * - Port
      - Cell loaded
-     - At the capture, ``rst_n`` low
+     - At the capture, resets low
    * - ``launch_ready``
      - 1
      - 0
@@ -334,25 +333,28 @@ synchronous resets and the wrapper cells none, so the chains shift with
    * - ``dispatch0_valid`` to ``dispatch3_valid``
      - 1
      - 0
+   * - ``apb_ready``
+     - 1
+     - 0
    * - every other output port
      - 1
      - 1
 
-``rst_n`` does not change during the pattern, so the pattern checks the
-gate's logic and not its delay. The bound from ``rst_n`` to the six outputs
-is timed by sign-off in the ``func`` and ``mbist`` modes. The pattern fails
-on 1.1 by design, because the OR holds the gate open there.
+The resets do not change during the pattern, so the pattern checks the
+gates' logic and not their delay. The bounds from ``rst_n`` to the six
+outputs and from ``apb_rst_n`` to ``apb_ready`` are timed by sign-off in the
+``func`` and ``mbist`` modes.
 
-``make check-svf`` plays the pattern on the check netlist with ``rst_n``
+``make check-svf`` plays the pattern on the check netlist with both resets
 low from power-up. After the SVF it loads the chains from the two CSV files
 of the hand-off and compares all 616 outputs where the capture edge would
-rise. It then releases ``rst_n`` with the clocks stopped and requires every
+rise. It then releases the resets with the clocks stopped and requires every
 output to show its loaded cell, so that a pattern whose load went wrong
-cannot pass. ``make check-svf-reset-bad`` ties the ``rst_n`` pin of each
-gate in a copy of the check netlist to the level that a high ``rst_n`` gives
-it, and the pattern must then fail on exactly the six outputs. It must also
-fail when the load leaves the six handshake cells at 0, and when the outputs
-file is missing.
+cannot pass. ``make check-svf-reset-bad`` ties the reset pin of each gate in
+copies of the check netlist to the level that a high reset gives it, and the
+pattern must then fail on exactly the six handshake outputs, or on
+``apb_ready`` alone. It must also fail when the load leaves the cells of the
+seven gated outputs at 0, and when the outputs file is missing.
 
 .. list-table:: Reset pattern in ``make check-svf`` (run eco2-extest-pattern)
    :header-rows: 1

@@ -126,7 +126,8 @@ eco4-start-check: $(FLOW_DIR)/eco3.def flow/views.tcl
 	sha256sum -c eco/start_eco4.sha256
 
 # PICTURE OF THE CHANGE
-# The cells that the ECO added, highlighted over the region that holds them.
+# The cells that the ECO added and the nets that it routed again, highlighted
+# over the region that holds them.
 ECO4_ADDED := $(FLOW_DIR)/eco4_added.txt
 
 $(ECO4_ADDED): $(FLOW_DIR)/eco4.def $(FLOW_DIR)/eco3.def
@@ -135,8 +136,9 @@ $(ECO4_ADDED): $(FLOW_DIR)/eco4.def $(FLOW_DIR)/eco3.def
 .PHONY: eco4-picture
 eco4-picture: doc/images/eco4.png
 
-doc/images/eco4.png: $(FLOW_DIR)/eco4.def $(ECO4_ADDED) scripts/eco_image.tcl
+doc/images/eco4.png: $(FLOW_DIR)/eco4.def $(ECO4_ADDED) $(FLOW_DIR)/10_eco4_rerouted.txt scripts/eco_image.tcl
 	mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO4_ADDED) IMAGE=$(FLOW_DIR)/eco4_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen DEF=$< CELLS=$(ECO4_ADDED) NETS=$(FLOW_DIR)/10_eco4_rerouted.txt \
+	  IMAGE=$(FLOW_DIR)/eco4_full.png IMAGE_WIDTH=$(IMAGE_WIDTH) \
 	  $(OPENROAD) -gui -exit scripts/eco_image.tcl
 	convert $(FLOW_DIR)/eco4_full.png -colors 32 $@

@@ -6,10 +6,11 @@ import sys
 from check_extest import CHAINS, locate_cells, read_chains, wrapper_banks
 
 PATTERN = "wrapper_extest_reset"
-HANDSHAKE_OUTPUTS = ["launch_ready", "release_valid"] + [f"dispatch{port}_valid" for port in range(4)]
+HANDSHAKE_OUTPUTS = ["launch_ready", "release_valid"] + [f"dispatch{port}_valid" for port in range(4)] + ["apb_ready"]
 
-# Every output cell is loaded with 1, so that the six handshake outputs are
-# the only ports that rst_n can pull low. Every other bit shifted in is 0.
+# Every output cell is loaded with 1, so that the six handshake outputs and
+# apb_ready are the only ports that rst_n and apb_rst_n can pull low. Every
+# other bit shifted in is 0.
 LOADED_VALUE = 1
 
 
@@ -20,7 +21,7 @@ def main():
     parser.add_argument("--output", required=True, help="folder of the hand-off files")
     parser.add_argument("--target", default="test-handoff", help="make target named in the files")
     parser.add_argument("--handshake-load", type=int, choices=(0, 1), default=LOADED_VALUE,
-                        help="value loaded into the six handshake cells")
+                        help="value loaded into the cells of the gated outputs")
     args = parser.parse_args()
 
     try:
@@ -55,8 +56,8 @@ def main():
             handle.write(f"{chain['index']},{chain['scan_in']},{longest},{bits}\n")
 
     # PORTS AT THE CAPTURE
-    # With rst_n low the port gates hold the handshake outputs at 0, and every
-    # other output shows its cell.
+    # With rst_n and apb_rst_n low the port gates hold the gated outputs at 0,
+    # and every other output shows its cell.
     with open(os.path.join(args.output, f"{PATTERN}_outputs.csv"), "w") as handle:
         handle.write(f"# make {args.target}\nport,loaded,at_capture\n")
         for name in outputs:
@@ -66,7 +67,7 @@ def main():
     loads = f"with {LOADED_VALUE}" if args.handshake_load == LOADED_VALUE else \
         f"with {LOADED_VALUE}, the handshake cells with {args.handshake_load},"
     print(f"extest_reset_pattern: {len(outputs)} output cells loaded {loads} in {longest} shifts, "
-          f"{len(HANDSHAKE_OUTPUTS)} handshake outputs expected at 0 with rst_n low")
+          f"{len(HANDSHAKE_OUTPUTS)} gated outputs expected at 0 with rst_n and apb_rst_n low")
     return 0
 
 

@@ -177,8 +177,8 @@ def wrapper_steps(tap, name):
 # the files of the scan load and of the port values at the capture.
 RESET_PATTERN = "wrapper_extest_reset"
 RESET_PATTERN_NOTES = (
-    "rst_n is held low from before TRST ON until after the capture, because the SVF cannot drive it.",
-    "apb_rst_n, scan_mode and scan_en are high, as in every external test load.",
+    "rst_n and apb_rst_n are held low from before TRST ON until after the capture, because the SVF cannot drive them.",
+    "scan_mode and scan_en are high, as in every external test load.",
     f"After this file the chains are loaded from {RESET_PATTERN}_load.csv, scan_en is set low,",
     f"and the outputs at the capture edge are compared with {RESET_PATTERN}_outputs.csv.",
 )

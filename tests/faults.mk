@@ -104,3 +104,10 @@ fault-eco4-inverted-bit: $(ECO4_RTL_FILES)
 fault-eco4-undo-write-wait fault-eco4-undo-stale-config fault-eco4-undo-hold-edge-discard \
   fault-eco4-undo-hold-edge-excess fault-eco4-undo-apb-ready: fault-eco4-undo-%: $(ECO4_RTL_FILES)
 	patch -p1 -d $(ECO4_DIR) < tests/cases/faults/eco4_undo_$(subst -,_,$*).patch
+
+# The gate of apb_ready in the check netlist sees apb_rst_n stuck at 1, and
+# the reset pattern of the SVF check must fail.
+.PHONY: fault-eco4-apb-port-gate
+fault-eco4-apb-port-gate:
+	python3 tests/gate/mutate.py tie-port-gate --netlist $(CHECK_NETLIST) --kit $(CELL_MODEL_DIR) \
+	  --reset apb_rst_n --ports apb_ready --output $(CHECK_NETLIST)

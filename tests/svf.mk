@@ -7,7 +7,7 @@ SVF_REQUIRED := bist wrapper_intest wrapper_extest wrapper_functional wrapper_ex
 SVF_CHECK_DIR = $(CHECK_DIR)/svf
 SVF_BAD_DIR = $(CHECK_DIR)/bad/svf
 
-# A reset pattern is played with rst_n low from power-up. After its SVF the
+# A reset pattern is played with rst_n and apb_rst_n low from power-up. After its SVF the
 # bench loads the chains from NAME_load.csv and compares the outputs at the
 # capture with NAME_outputs.csv, both beside the SVF.
 SVF_RESET_PATTERNS := wrapper_extest_reset
@@ -68,14 +68,16 @@ check-svf-bad: check-views
 	@$(call expect_failure,$(SVF_BAD_DIR)/intest_pio.log,SVF FAIL intest_pio: .*statement PIO is not supported)
 
 # RESET PATTERN ON BAD INPUTS
-# A copy of the check netlist in which the port gates see rst_n stuck at 1:
-# each gate's pin on the net derived from rst_n is tied to the constant that
-# rst_n high gives it. The reset pattern must then fail on the six handshake
-# outputs. On the check netlist itself it must fail when the load leaves the
-# six handshake cells at 0, which the capture alone cannot tell from a
-# working gate, and without a simulation when its port file is missing.
+# Copies of the check netlist in which the port gates see a reset stuck at 1:
+# each gate's pin on the net derived from rst_n, or from apb_rst_n, is tied
+# to the constant that the reset high gives it. The reset pattern must then
+# fail on the six handshake outputs, or on apb_ready. On the check netlist
+# itself it must fail when the load leaves the cells of the seven gated
+# outputs at 0, which the capture alone cannot tell from a working gate, and
+# without a simulation when its port file is missing.
 SVF_RESET_BAD_DIR = $(CHECK_DIR)/bad/svf_reset
 SVF_RESET_TIED := $(SVF_RESET_BAD_DIR)/rst_n_tied.v
+SVF_APB_RESET_TIED := $(SVF_RESET_BAD_DIR)/apb_rst_n_tied.v
 SVF_HANDSHAKE_OUTPUTS := launch_ready release_valid dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid
 
 check-svf-reset-bad: check-views
@@ -88,6 +90,14 @@ check-svf-reset-bad: check-views
 	$(call svf_play,rst_n_tied,$(SVF_DIR)/wrapper_extest_reset.svf,$(SVF_RESET_BAD_DIR),$(SVF_DIR)/wrapper_extest_reset)
 	@grep '^SVF rst_n_tied: ' $(SVF_RESET_BAD_DIR)/rst_n_tied.log || true
 	@$(call expect_failure,$(SVF_RESET_BAD_DIR)/rst_n_tied.log,SVF FAIL rst_n_tied: 6 of 616 outputs differ at the capture)
+	mkdir -p $(SVF_RESET_BAD_DIR)/apb
+	python3 tests/gate/mutate.py tie-port-gate --netlist $(CHECK_NETLIST) --kit $(CELL_MODEL_DIR) \
+	  --reset apb_rst_n --ports apb_ready --output $(SVF_APB_RESET_TIED)
+	printf '%s\n' $(filter-out $(CHECK_NETLIST),$(GATE_FILES)) $(SVF_APB_RESET_TIED) tests/gate/svf_tb.sv \
+	  > $(SVF_RESET_BAD_DIR)/apb/files.f
+	$(call svf_play,apb_rst_n_tied,$(SVF_DIR)/wrapper_extest_reset.svf,$(SVF_RESET_BAD_DIR)/apb,$(SVF_DIR)/wrapper_extest_reset)
+	@grep '^SVF apb_rst_n_tied: ' $(SVF_RESET_BAD_DIR)/apb/apb_rst_n_tied.log || true
+	@$(call expect_failure,$(SVF_RESET_BAD_DIR)/apb/apb_rst_n_tied.log,SVF FAIL apb_rst_n_tied: 1 of 616 outputs differ at the capture)
 	mkdir -p $(SVF_RESET_BAD_DIR)/unloaded
 	printf '%s\n' $(GATE_FILES) tests/gate/svf_tb.sv > $(SVF_RESET_BAD_DIR)/unloaded/files.f
 	python3 scripts/extest_reset_pattern.py --chains $(CHECK_CHAINS) --handshake-load 0 \
@@ -95,7 +105,7 @@ check-svf-reset-bad: check-views
 	cp $(SVF_DIR)/wrapper_extest_reset_outputs.csv $(SVF_RESET_BAD_DIR)/unloaded/
 	$(call svf_play,handshake_unloaded,$(SVF_DIR)/wrapper_extest_reset.svf,$(SVF_RESET_BAD_DIR)/unloaded,$(SVF_RESET_BAD_DIR)/unloaded/wrapper_extest_reset)
 	@grep '^SVF handshake_unloaded: ' $(SVF_RESET_BAD_DIR)/unloaded/handshake_unloaded.log || true
-	@$(call expect_failure,$(SVF_RESET_BAD_DIR)/unloaded/handshake_unloaded.log,SVF FAIL handshake_unloaded: 6 of 616 outputs differ from the loaded cells)
+	@$(call expect_failure,$(SVF_RESET_BAD_DIR)/unloaded/handshake_unloaded.log,SVF FAIL handshake_unloaded: 7 of 616 outputs differ from the loaded cells)
 	cp $(SVF_DIR)/wrapper_extest_reset_load.csv $(SVF_RESET_BAD_DIR)/missing/
 	$(call svf_play,outputs_missing,$(SVF_DIR)/wrapper_extest_reset.svf,$(SVF_RESET_BAD_DIR),$(SVF_RESET_BAD_DIR)/missing/wrapper_extest_reset)
 	@$(call expect_failure,$(SVF_RESET_BAD_DIR)/outputs_missing.log,SVF FAIL outputs_missing: .*outputs.csv not found)

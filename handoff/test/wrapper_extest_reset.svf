@@ -1,6 +1,6 @@
 ! make test-handoff
-! rst_n is held low from before TRST ON until after the capture, because the SVF cannot drive it.
-! apb_rst_n, scan_mode and scan_en are high, as in every external test load.
+! rst_n and apb_rst_n are held low from before TRST ON until after the capture, because the SVF cannot drive them.
+! scan_mode and scan_en are high, as in every external test load.
 ! After this file the chains are loaded from wrapper_extest_reset_load.csv, scan_en is set low,
 ! and the outputs at the capture edge are compared with wrapper_extest_reset_outputs.csv.
 FREQUENCY 5.00E+07 HZ;

@@ -1,7 +1,7 @@
 # Written by make views; make handoff-views copies it to handoff/views.
 # For a top that reads expander_typical.lib, at that corner alone.
-# core_clk reaches its registers 210.3 ps after its port at TT, on average.
-# apb_clk reaches its registers 92.0 ps after its port at TT, on average.
+# core_clk reaches its registers 210.4 ps after its port at TT, on average.
+# apb_clk reaches its registers 92.1 ps after its port at TT, on average.
 # tap_clk reaches its registers 68.6 ps after its port at TT, on average.
 current_design expander
 create_clock -name core_clk -period 1250.0000 [get_ports {clk}]
@@ -19,27 +19,28 @@ set_propagated_clock [get_clocks {tap_clk}]
 set_input_delay 84.0 -clock [get_clocks {apb_clk}] -min [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
 set_input_delay 4100.1 -clock [get_clocks {apb_clk}] -max [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
 set_input_delay 194.2 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid scan_en scan_in[*] scan_mode}]
-set_input_delay 726.7 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready scan_en scan_in[*] scan_mode}]
-set_input_delay 851.7 -clock [get_clocks {core_clk}] -max [get_ports {launch_data[*] launch_valid}]
-set_input_delay 786.7 -clock [get_clocks {core_clk}] -max [get_ports {release_ready}]
-set_input_delay 906.7 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
-set_input_delay 62.5 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_input_delay 8074.7 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_input_delay 726.8 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready scan_en scan_in[*] scan_mode}]
+set_input_delay 851.8 -clock [get_clocks {core_clk}] -max [get_ports {launch_data[*] launch_valid}]
+set_input_delay 786.8 -clock [get_clocks {core_clk}] -max [get_ports {release_ready}]
+set_input_delay 906.8 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
+set_input_delay 62.3 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_input_delay 8074.8 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdi tap_tms tap_trst_n}]
 set_output_delay -84.0 -clock [get_clocks {apb_clk}] -min [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay 3899.9 -clock [get_clocks {apb_clk}] -max [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay -194.2 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
-set_output_delay 273.3 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
-set_output_delay 398.3 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
-set_output_delay 333.3 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
-set_output_delay -62.5 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
-set_output_delay 7925.3 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdo}]
+set_output_delay 273.2 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
+set_output_delay 398.2 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
+set_output_delay 333.2 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
+set_output_delay -62.3 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
+set_output_delay 7925.2 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdo}]
 set_max_delay -ignore_clock_latency -from [get_clocks {apb_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {apb_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {tap_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_ports {apb_rst_n}] 1166.4
+set_max_delay 7899.9 -from [get_ports {apb_rst_n}] -to [get_ports {apb_ready}]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 1054.9
-set_max_delay 773.3 -from [get_ports {rst_n}] -to [get_ports {dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid launch_ready release_valid}]
+set_max_delay 773.2 -from [get_ports {rst_n}] -to [get_ports {dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid launch_ready release_valid}]
 set_false_path -hold -from [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]] -to [get_clocks {core_clk}]
 set_false_path -hold -from [get_clocks {core_clk}] -to [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]]
 set_false_path -hold -from [get_ports {apb_rst_n}]

@@ -16,28 +16,29 @@ create_clock -name tap_clk -period 20000.0000 [get_ports {tap_tck}]
 set_clock_uncertainty -setup 35.0000 tap_clk
 set_clock_uncertainty -hold 8.0000 tap_clk
 set_propagated_clock [get_clocks {tap_clk}]
-set_input_delay 64.4 -clock [get_clocks {apb_clk}] -min [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
+set_input_delay 64.3 -clock [get_clocks {apb_clk}] -min [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
 set_input_delay 4076.0 -clock [get_clocks {apb_clk}] -max [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
 set_input_delay 150.0 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid scan_en scan_in[*] scan_mode}]
 set_input_delay 674.6 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready scan_en scan_in[*] scan_mode}]
 set_input_delay 799.6 -clock [get_clocks {core_clk}] -max [get_ports {launch_data[*] launch_valid}]
 set_input_delay 734.6 -clock [get_clocks {core_clk}] -max [get_ports {release_ready}]
 set_input_delay 854.6 -clock [get_clocks {core_clk}] -max [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
-set_input_delay 47.8 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_input_delay 47.7 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdi tap_tms tap_trst_n}]
 set_input_delay 8056.8 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_output_delay -64.4 -clock [get_clocks {apb_clk}] -min [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_output_delay -64.3 -clock [get_clocks {apb_clk}] -min [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay 3924.0 -clock [get_clocks {apb_clk}] -max [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay -150.0 -clock [get_clocks {core_clk}] -min [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
 set_output_delay 325.4 -clock [get_clocks {core_clk}] -max [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
 set_output_delay 450.4 -clock [get_clocks {core_clk}] -max [get_ports {launch_ready}]
 set_output_delay 385.4 -clock [get_clocks {core_clk}] -max [get_ports {release_data[*] release_valid}]
-set_output_delay -47.8 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
+set_output_delay -47.7 -clock [get_clocks {tap_clk}] -min [get_ports {tap_tdo}]
 set_output_delay 7943.2 -clock [get_clocks {tap_clk}] -max [get_ports {tap_tdo}]
 set_max_delay -ignore_clock_latency -from [get_clocks {apb_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {apb_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {tap_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_ports {apb_rst_n}] 1186.3
+set_max_delay 7924.0 -from [get_ports {apb_rst_n}] -to [get_ports {apb_ready}]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] 1099.8
 set_max_delay 825.4 -from [get_ports {rst_n}] -to [get_ports {dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid launch_ready release_valid}]
 set_false_path -hold -from [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]] -to [get_clocks {core_clk}]

@@ -1,8 +1,8 @@
 # Written by make views; make handoff-views copies it to handoff/views.
 # For a top that reads expander.v and its parasitics, at every corner.
 # core_clk reaches its registers 294.9 ps after its port at SS, on average.
-# apb_clk reaches its registers 130.6 ps after its port at SS, on average.
-# tap_clk reaches its registers 97.5 ps after its port at SS, on average.
+# apb_clk reaches its registers 130.7 ps after its port at SS, on average.
+# tap_clk reaches its registers 97.6 ps after its port at SS, on average.
 current_design expander
 create_clock -name core_clk -period 1250.0000 [get_ports {clk}]
 set_clock_uncertainty -setup 35.0000 core_clk
@@ -16,28 +16,29 @@ create_clock -name tap_clk -period 20000.0000 [get_ports {tap_tck}]
 set_clock_uncertainty -setup 35.0000 tap_clk
 set_clock_uncertainty -hold 8.0000 tap_clk
 set_propagated_clock [get_clocks {tap_clk}]
-set_input_delay 0.0 -clock [get_clocks {apb_clk}] -min -reference_pin [get_pins {u_apb.cfg_word[5]$_DFFE_PP_/CLK}] [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
-set_input_delay 4000.0 -clock [get_clocks {apb_clk}] -max -reference_pin [get_pins {u_apb.cfg_word[5]$_DFFE_PP_/CLK}] [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
+set_input_delay 0.0 -clock [get_clocks {apb_clk}] -min -reference_pin [get_pins {u_apb.cfg_word[40]$_DFFE_PP_/CLK}] [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
+set_input_delay 4000.0 -clock [get_clocks {apb_clk}] -max -reference_pin [get_pins {u_apb.cfg_word[40]$_DFFE_PP_/CLK}] [get_ports {apb_addr[*] apb_enable apb_sel apb_wdata[*] apb_write}]
 set_input_delay 0.0 -clock [get_clocks {core_clk}] -min -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready launch_data[*] launch_valid release_ready retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid scan_en scan_in[*] scan_mode}]
 set_input_delay 500.0 -clock [get_clocks {core_clk}] -max -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {dispatch0_ready dispatch1_ready dispatch2_ready dispatch3_ready scan_en scan_in[*] scan_mode}]
 set_input_delay 625.0 -clock [get_clocks {core_clk}] -max -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {launch_data[*] launch_valid}]
 set_input_delay 560.0 -clock [get_clocks {core_clk}] -max -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {release_ready}]
 set_input_delay 680.0 -clock [get_clocks {core_clk}] -max -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {retire0_count[*] retire0_slot[*] retire0_valid retire1_count[*] retire1_slot[*] retire1_valid retire2_count[*] retire2_slot[*] retire2_valid retire3_count[*] retire3_slot[*] retire3_valid}]
-set_input_delay 0.0 -clock [get_clocks {tap_clk}] -min -reference_pin [get_pins {u_tap.ir_shift[1]$_DFFE_PP_/CLK}] [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_input_delay 8000.0 -clock [get_clocks {tap_clk}] -max -reference_pin [get_pins {u_tap.ir_shift[1]$_DFFE_PP_/CLK}] [get_ports {tap_tdi tap_tms tap_trst_n}]
-set_output_delay 0.0 -clock [get_clocks {apb_clk}] -min -reference_pin [get_pins {u_apb.cfg_word[5]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[*] apb_ready apb_slverr}]
-set_output_delay 4000.0 -clock [get_clocks {apb_clk}] -max -reference_pin [get_pins {u_apb.cfg_word[5]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_input_delay 0.0 -clock [get_clocks {tap_clk}] -min -reference_pin [get_pins {u_tap.dr_shift[0]$_DFFE_PP_/CLK}] [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_input_delay 8000.0 -clock [get_clocks {tap_clk}] -max -reference_pin [get_pins {u_tap.dr_shift[0]$_DFFE_PP_/CLK}] [get_ports {tap_tdi tap_tms tap_trst_n}]
+set_output_delay 0.0 -clock [get_clocks {apb_clk}] -min -reference_pin [get_pins {u_apb.cfg_word[40]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[*] apb_ready apb_slverr}]
+set_output_delay 4000.0 -clock [get_clocks {apb_clk}] -max -reference_pin [get_pins {u_apb.cfg_word[40]$_DFFE_PP_/CLK}] [get_ports {apb_rdata[*] apb_ready apb_slverr}]
 set_output_delay 0.0 -clock [get_clocks {core_clk}] -min -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid launch_ready release_data[*] release_valid scan_out[*]}]
 set_output_delay 500.0 -clock [get_clocks {core_clk}] -max -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {dispatch0_data[*] dispatch0_valid dispatch1_data[*] dispatch1_valid dispatch2_data[*] dispatch2_valid dispatch3_data[*] dispatch3_valid scan_out[*]}]
 set_output_delay 625.0 -clock [get_clocks {core_clk}] -max -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {launch_ready}]
 set_output_delay 560.0 -clock [get_clocks {core_clk}] -max -reference_pin [get_pins {u_slots.g_slot[30].low[8]$_DFF_P_/CLK}] [get_ports {release_data[*] release_valid}]
-set_output_delay 0.0 -clock [get_clocks {tap_clk}] -min -reference_pin [get_pins {u_tap.ir_shift[1]$_DFFE_PP_/CLK}] [get_ports {tap_tdo}]
-set_output_delay 8000.0 -clock [get_clocks {tap_clk}] -max -reference_pin [get_pins {u_tap.ir_shift[1]$_DFFE_PP_/CLK}] [get_ports {tap_tdo}]
+set_output_delay 0.0 -clock [get_clocks {tap_clk}] -min -reference_pin [get_pins {u_tap.dr_shift[0]$_DFFE_PP_/CLK}] [get_ports {tap_tdo}]
+set_output_delay 8000.0 -clock [get_clocks {tap_clk}] -max -reference_pin [get_pins {u_tap.dr_shift[0]$_DFFE_PP_/CLK}] [get_ports {tap_tdo}]
 set_max_delay -ignore_clock_latency -from [get_clocks {apb_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {apb_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {core_clk}] -to [get_clocks {tap_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_clocks {tap_clk}] -to [get_clocks {core_clk}] 1250.0000
 set_max_delay -ignore_clock_latency -from [get_ports {apb_rst_n}] 1250.0000
+set_max_delay 8000.0 -from [get_ports {apb_rst_n}] -to [get_ports {apb_ready}]
 set_max_delay -ignore_clock_latency -from [get_ports {rst_n}] -to [list [get_pins {u_core_reset.first$_DFF_PN0_/RESETN}] [get_pins {u_core_reset.second$_DFF_PN0_/RESETN}]] 1250.0000
 set_max_delay 1000.0 -from [get_ports {rst_n}] -to [get_ports {dispatch0_valid dispatch1_valid dispatch2_valid dispatch3_valid launch_ready release_valid}]
 set_false_path -hold -from [list [get_clocks {apb_clk}] [get_clocks {tap_clk}]] -to [get_clocks {core_clk}]

@@ -170,13 +170,13 @@ module svf_tb;
     rst_n = 1'b0;
     apb_rst_n = 1'b0;
 
-    // A reset pattern holds rst_n low from power-up and sets the other test
-    // inputs as for an external test load, with the clocks stopped.
+    // A reset pattern holds rst_n and apb_rst_n low from power-up and sets
+    // the other test inputs as for an external test load, with the clocks
+    // stopped.
     if (reset_pattern) begin
       read_reset_pattern(name, pattern);
       scan_mode = 1'b1;
       scan_en = 1'b1;
-      apb_rst_n = 1'b1;
       #20.0;
     end
     else begin
@@ -240,11 +240,11 @@ module svf_tb;
     end
     $fclose(file);
 
-    // LOAD AND CAPTURE WITH RST_N LOW
+    // LOAD AND CAPTURE WITH THE RESETS LOW
     // The ports are read where the capture edge would rise, as a neighbour's
-    // input cells take them. rst_n is then released with the clocks stopped,
-    // and the ports must show the loaded cells, so a pattern that never
-    // loaded its cells cannot pass.
+    // input cells take them. rst_n and apb_rst_n are then released with the
+    // clocks stopped, and the ports must show the loaded cells, so a pattern
+    // that never loaded its cells cannot pass.
     capture_errors = 0;
     load_errors = 0;
     if (reset_pattern) begin
@@ -255,10 +255,11 @@ module svf_tb;
       end
       scan_en = 1'b0;
       #2.0;
-      capture_errors = port_mismatches(port_outputs(), capture_outputs, "capture with rst_n low", first_capture);
+      capture_errors = port_mismatches(port_outputs(), capture_outputs, "capture with the resets low", first_capture);
       rst_n = 1'b1;
+      apb_rst_n = 1'b1;
       #1.0;
-      load_errors = port_mismatches(port_outputs(), loaded_outputs, "rst_n released", first_load);
+      load_errors = port_mismatches(port_outputs(), loaded_outputs, "resets released", first_load);
     end
 
     // VERDICT
@@ -266,7 +267,7 @@ module svf_tb;
     // failure also ends the run with an error.
     $display("SVF %s: %0d TCK cycles, %0d TDO bits compared, %0d mismatches", name, cycles, compared, mismatches);
     if (reset_pattern)
-      $display("SVF %s: %0d of %0d outputs differ at the capture with rst_n low, %0d from the loaded cells with rst_n released",
+      $display("SVF %s: %0d of %0d outputs differ at the capture with the resets low, %0d from the loaded cells with the resets released",
                name, capture_errors, OUTPUT_BITS, load_errors);
     if (!ended)
       verdict = $sformatf("SVF FAIL %s: %s has no end line", name, path);
@@ -279,10 +280,10 @@ module svf_tb;
       verdict = $sformatf("SVF FAIL %s: %0d of %0d TDO bits differ, first at %s", name, mismatches, compared,
                           first_mismatches);
     else if (capture_errors != 0)
-      verdict = $sformatf("SVF FAIL %s: %0d of %0d outputs differ at the capture with rst_n low, first %s", name,
+      verdict = $sformatf("SVF FAIL %s: %0d of %0d outputs differ at the capture with the resets low, first %s", name,
                           capture_errors, OUTPUT_BITS, first_capture);
     else if (load_errors != 0)
-      verdict = $sformatf("SVF FAIL %s: %0d of %0d outputs differ from the loaded cells with rst_n released, first %s",
+      verdict = $sformatf("SVF FAIL %s: %0d of %0d outputs differ from the loaded cells with the resets released, first %s",
                           name, load_errors, OUTPUT_BITS, first_load);
     else
       verdict = $sformatf("SVF PASS %s", name);

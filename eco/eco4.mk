@@ -68,7 +68,7 @@ $(ECO4_DIR)/patch/proved: $(ECO4_PATCH) $(ECO4_PATCHED_NETLIST) $(ECO4_SYNTH_NET
 # keep their rule spacing; the splice, fill, checks and the outputs.
 ECO4_INPUTS := eco/eco4.tcl scripts/eco_wires.py $(BACKEND_COMMON) $(ECO4_SDC_FILES) $(ECO4_REWIRE) $(ECO4_PATCH) $(FLOW_DIR)/eco3_finish.stamp
 ECO4_ROUTE_INPUTS := eco/eco_route.tcl $(FLOW_SETTINGS) $(FLOW_DIR)/eco4.stamp
-ECO4_FINISH_INPUTS := eco/eco4_finish.tcl $(PNR_ROUTED_REPAIR) scripts/eco_splice.py $(BACKEND_COMMON) \
+ECO4_FINISH_INPUTS := eco/eco4_finish.tcl scripts/eco_splice.py $(BACKEND_COMMON) \
   $(ECO4_SDC_FILES) $(FLOW_DIR)/eco4_route.stamp
 
 $(FLOW_DIR)/eco4.stamp: $(ECO4_INPUTS)

@@ -18,41 +18,13 @@ read_flow_modes
 source $platform_dir/setRC.tcl
 set block [ord::get_db_block]
 
-# LAST SETUP MISSES
-# The patch's paths are timed on extracted wires and repaired where they
-# miss, by sizing and buffering the patch's cells alone: every cell of 1.3 is
-# locked and kept as it is. The repair routes its changes, and the router may
-# move neighbouring wires to make way.
-set old_cells [dict create]
-set listing [open $out/eco3.def]
-set inside 0
-while {[gets $listing line] >= 0} {
-  if {[string match "COMPONENTS *" $line]} {
-    set inside 1
-  } elseif {[string match "END COMPONENTS*" $line]} {
-    break
-  } elseif {$inside && [regexp {^\s*- (\S+) } $line -> name]} {
-    dict set old_cells $name 1
-  }
-}
-close $listing
-set locked 0
-foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]]} {
-    $inst setPlacementStatus LOCKED
-    $inst setDoNotTouch 1
-    incr locked
-  }
-}
-puts "eco4 finish: [dict size $old_cells] cells of 1.3, $locked of them here locked"
-lassign $signal_layers bottom_layer top_layer
-source $::env(ROUTED_REPAIR)
-foreach inst [$block getInsts] {
-  if {[dict exists $old_cells [$inst getName]]} {
-    $inst setDoNotTouch 0
-    $inst setPlacementStatus PLACED
-  }
-}
+# NO REPAIR ON THE ROUTED LAYOUT
+# The patch was repaired on global routes in eco4.tcl, with a margin, and
+# its nets were routed around the fixed wires of every other net. The routed
+# repair of ECO 1's finish is left out: every cell of 1.3 is held, so it
+# could only buffer nets of 1.3 on paths that the patch does not touch, and
+# its router moved wires of other nets beside the clock trunks, which the
+# trunk spacing rule forbids (run eco4-layout). Sign-off judges the timing.
 
 # FILL AND SUPPLY
 set fillers {}

@@ -1,6 +1,6 @@
 # Written by make views; make handoff-views copies it to handoff/views.
 # For a top that reads expander.v and its parasitics, at every corner.
-# core_clk reaches its registers 294.5 ps after its port at SS, on average.
+# core_clk reaches its registers 294.4 ps after its port at SS, on average.
 # apb_clk reaches its registers 130.3 ps after its port at SS, on average.
 # tap_clk reaches its registers 97.6 ps after its port at SS, on average.
 current_design expander

@@ -478,10 +478,10 @@ are not reset and mean nothing while their valid is low.
 port in every mode. In func and mbist, sign-off bounds the path from
 ``apb_rst_n`` to ``apb_ready`` to what is left of 0.8 APB periods (8 ns)
 after the output budget of ``apb_ready`` (4 ns) and the clock uncertainty,
-which is 3,965 ps. No layout delay is given for it yet. With ``apb_rst_n``
-asserted within 2 ns (0.2 APB periods) of the ``apb_clk`` arrival from which
-the output budgets count, the requester sees ``apb_ready`` low at the next
-``apb_clk`` edge.
+which is 3,965 ps; on the 1.4 layout it takes 176 ps at SS and 85 ps at FF
+(run eco4-signoff). With ``apb_rst_n`` asserted within 2 ns (0.2 APB
+periods) of the ``apb_clk`` arrival from which the output budgets count, the
+requester sees ``apb_ready`` low at the next ``apb_clk`` edge.
 
 A BIST run sets its hold on the functional core at a ``clk`` edge. The three
 outputs are low from the cycle after that edge, and the functional core

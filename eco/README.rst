@@ -165,8 +165,12 @@ that each earlier layout rebuilds to its checksums.
      - cases ``launch_gaps``, ``reset_config``, ``hold_notices`` and
        ``apb_reset_ready`` at the end of the ``launch_rate``, ``resets``,
        ``bist`` and ``errors`` runs, and a check in every run that
-       ``apb_ready`` is low at each ``apb_clk`` edge in an APB reset
-     - each case fails on 1.3 and passes on 1.4 (run eco4-bench)
+       ``apb_ready`` is low at each ``apb_clk`` edge in an APB reset; case
+       ``merged_notices`` at the end of the ``borrow`` run, with merged
+       notices of 15 to 32 groups on every slot
+     - each of the first four fails on 1.3 and passes on 1.4 (run
+       eco4-bench); ``merged_notices`` catches mutant 27 of sign-off's draw
+       (run eco4-signoff)
    * - eco4_constraints.patch
      - the bound from ``apb_rst_n`` to ``apb_ready`` in func and mbist
      - the requester must see ``apb_ready`` low at the first edge of the

@@ -1,5 +1,5 @@
---- a/tb/expander_tb.sv	2026-12-25 03:25:03.248499579 +0000
-+++ b/tb/expander_tb.sv	2026-12-25 03:30:58.857739034 +0000
+--- a/tb/expander_tb.sv	2026-12-25 06:58:33.915566552 +0000
++++ b/tb/expander_tb.sv	2026-12-25 06:58:33.918552751 +0000
 @@ -11,6 +11,7 @@
    localparam int CONFIG_LATENCY = 40;      // core cycles from the end of the write's access phase
    localparam int RESET_NOTICE_WINDOW = 3;  // cycles after rst_n rises
@@ -220,7 +220,7 @@
    // RUN 14: IDCODE OF VERSION 1.1
    task automatic test_idcode();
      logic [31:0] value;
-@@ -3261,10 +3328,436 @@
+@@ -3261,10 +3328,549 @@
      check_idle_status();
    endtask
  
@@ -646,6 +646,119 @@
 +                     what, step[3], discarded));
 +  endtask
 +
++  // RUN 20: MERGED NOTICES IN EVERY SLOT
++  // Four batches of 64 records pass once through the ring, and the records of
++  // a batch are retired in pairs. Both records of a pair have notices on the
++  // ports at each edge, so the merged sums of 15 to 32 groups come with the
++  // earliest port of the slot on port 0, 1 or 2, and with the other record's
++  // notices on the ports between. The pairs finish from the middle of the
++  // batch outwards, so the first record of the batch is the last one done.
++  localparam int MERGE_STEPS = 18;
++  localparam int MERGE_RECORD [MERGE_STEPS][4] = '{  // 0 and 1: record of the pair, -1: no notice
++    '{0, 0, 1, 1}, '{1, 0, 0, 1}, '{0, 1, 0, 1}, '{0, 0, 0, 1}, '{1, 1, 1, 0}, '{1, 0, 0, 0},
++    '{1, 1, 0, 0}, '{0, 0, 0, 0}, '{1, 1, 1, -1}, '{-1, 1, 1, 1}, '{0, 0, 0, 0}, '{1, 1, 1, 1},
++    '{0, 0, 0, 0}, '{1, 1, 1, 1}, '{0, 1, 1, 1}, '{0, 0, 1, 1}, '{1, 0, 0, 0}, '{0, 0, 1, 1}
++  };
++  localparam int MERGE_COUNT [MERGE_STEPS][4] = '{
++    '{8, 8, 8, 8}, '{8, 8, 8, 8}, '{8, 8, 8, 8}, '{8, 8, 8, 1}, '{8, 8, 1, 4}, '{2, 8, 8, 1},
++    '{4, 4, 8, 8}, '{4, 4, 4, 4}, '{8, 7, 1, 0}, '{0, 8, 8, 8}, '{8, 8, 8, 8}, '{8, 8, 8, 7},
++    '{8, 8, 8, 1}, '{5, 6, 7, 8}, '{1, 8, 8, 4}, '{8, 7, 8, 8}, '{3, 8, 8, 3}, '{8, 8, 8, 8}
++  };
++
++  task automatic test_merged_notices();
++    longint groups [2] = '{0, 0};
++    longint pair [2];
++    longint first;
++    longint packets;
++    longint released;
++    longint done;
++    int     head;
++    int     slots [4];
++    int     counts [4];
++    logic [3:0]  valid;
++    logic [31:0] stray;
++    logic [31:0] count_errors;
++    logic [31:0] excess;
++
++    if (tck_run)
++      tap_stop();
++    start_run();
++    enable_launches();
++    all_ready();
++    retire_mode = RETIRE_NONE;
++
++    for (int step = 0; step < MERGE_STEPS; step++)
++      for (int port = 0; port < 4; port++)
++        if (MERGE_RECORD[step][port] >= 0)
++          groups[MERGE_RECORD[step][port]] += MERGE_COUNT[step][port];
++
++    for (int batch = 0; batch < 4; batch++) begin
++      // launch and dispatch
++      first = record_count;
++      packets = packets_total;
++      released = releases_total;
++      for (int i = 0; i < 64; i++)
++        launch_queue.push_back(make_descriptor(int'(groups[i / 32]), 1, 1));
++      wait_launches(launches_total + 64, 1000, "merged notices");
++      wait_packets(packets + 32 * ((groups[0] + 7) / 8 + (groups[1] + 7) / 8), 4000, "merged notices");
++      for (int i = 0; i < 64; i++)
++        array_forget(first + i);
++
++      // pairs from the middle outwards
++      for (int k = 0; k < 32; k++) begin
++        pair[0] = first + 31 - k;
++        pair[1] = first + 32 + k;
++        for (int step = 0; step < MERGE_STEPS; step++) begin
++          valid = '0;
++          for (int port = 0; port < 4; port++) begin
++            slots[port] = 0;
++            counts[port] = 0;
++            if (MERGE_RECORD[step][port] >= 0) begin
++              valid[port] = 1'b1;
++              slots[port] = record_slot[record_index(pair[MERGE_RECORD[step][port]])];
++              counts[port] = MERGE_COUNT[step][port];
++            end
++          end
++          queue_notices(valid, slots, counts);
++        end
++      end
++
++      // nothing leaves before the first record's last notice
++      head = record_index(first);
++      while (record_complete[head] < 0 && cycle - record_accept[head] < 20000)
++        @(posedge clk);
++      if (releases_total != released)
++        fail($sformatf("merged_notices: batch from slot %0d: %0d records released before the last notice of slot %0d",
++                       record_slot[head], releases_total - released, record_slot[head]));
++
++      // then the whole batch, in allocation order
++      done = record_complete[head];
++      while (releases_total < released + 64 && cycle - done < 64 * RELEASE_BOUND)
++        @(posedge clk);
++      if (releases_total < released + 64) begin
++        int index = record_index(release_order[0]);
++        fail($sformatf("merged_notices: batch from slot %0d: %0d of 64 records released %0d cycles after the last notice, record %0d of slot %0d held with all %0d groups retired",
++                       record_slot[head], releases_total - released, cycle - done, release_order[0],
++                       record_slot[index], record_groups[index]));
++        return;
++      end
++      $display("merged_notices: slots %0d to %0d, 64 records released %0d cycles after the last notice of slot %0d",
++               record_slot[head], (record_slot[head] + 63) % 256, last_release - done, record_slot[head]);
++
++      // correct notices count no error
++      wait_cycles(20);
++      apb_read_register(REG_ERR_STRAY, stray);
++      apb_read_register(REG_ERR_COUNT, count_errors);
++      apb_read_register(REG_ERR_EXCESS, excess);
++      if (stray !== 32'd0 || count_errors !== 32'd0 || excess !== 32'd0)
++        fail($sformatf("merged_notices: batch from slot %0d: ERR_STRAY %0d, ERR_COUNT %0d, ERR_EXCESS %0d, expected 0",
++                       record_slot[head], stray, count_errors, excess));
++    end
++
++    check_counters();
++    check_idle_status();
++  endtask
++
    task automatic run_test();
      case (test_name)
        "workload": test_workload();
@@ -658,7 +771,7 @@
        "random": test_random();
        "stall": begin
          watchdog_more_ns = 20000.0;
-@@ -3272,13 +3765,22 @@
+@@ -3272,13 +3878,26 @@
          test_stall();
        end
        "resets": begin
@@ -672,15 +785,20 @@
 +        watchdog_more_ns = 10000.0;
 +        test_errors();
 +        test_apb_reset_ready();
-       end
--      "errors": test_errors();
-       "borrow": test_borrow();
--      "bist": test_bist();
++      end
++      "borrow": begin
++        watchdog_more_ns = 10000.0;
++        test_borrow();
++        test_merged_notices();
++      end
 +      "bist": begin
 +        watchdog_more_ns = 20000.0;
 +        test_bist();
 +        test_hold_notices();
-+      end
+       end
+-      "errors": test_errors();
+-      "borrow": test_borrow();
+-      "bist": test_bist();
        "tap": begin
          watchdog_more_ns = 20000.0;
          test_tap();

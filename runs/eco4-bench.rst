@@ -137,3 +137,39 @@ Weaknesses and what was not run
   edge.
 - Not run here: the gate-level bench, ``LANES`` = 3, and sign-off's own
   bench, mutant and coverage checks (run eco4-signoff).
+
+Merged notices
+--------------
+
+Sign-off's mutant draw on 1.4 (run eco4-signoff) left mutant 27 alive: in
+``refcount_slots.sv`` line 110, bit 4 of one port's delta for slot 89 stuck
+at 0, which loses 16 groups of a merged notice of 16 to 31 groups. No run
+sent such a sum to that slot. The case ``merged_notices``, at the end of the
+``borrow`` run, sends 256 records through the ring in four batches of 64,
+one on every slot, and retires them in pairs with both records' notices on
+the ports at the same edge, so that merged sums of 15, 16, 17, 19, 20, 24,
+25, 26, 31 and 32 groups reach each slot (8+8, 8+8+8, 8+8+8+8, 8+8+1,
+4+4+4+4, 8+7+1). It checks that no record is released before its last
+notice, that each batch is released in order after it, and that the stray,
+count and excess counters stay at 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - ``borrow`` run
+   * - 1.4
+     - PASS, each batch released 70 cycles after the last notice of its
+       first slot
+   * - 1.4 with mutant 27 planted by hand (slot 89; also on port 0, 1 or 2
+       alone)
+     - FAIL (2 errors): ``record 353 (slot 89) done at cycle 14763, not
+       released within 8 cycles of cycle 15244``
+   * - 1.4 with the same mutation on slot 255
+     - FAIL
+
+The twelve runs pass in the simulator with the new case; ``borrow`` takes
+19,456 cycles (11,752 before) and 4.6 s in a two-state build (2.4 s
+before). Only ``LANES`` = 2 was run, and of the twelve runs only ``borrow``
+in the two-state build. Sign-off's own bench and mutant checks ran on the
+bench without this case (run eco4-signoff).

@@ -171,5 +171,10 @@ count and excess counters stay at 0.
 The twelve runs pass in the simulator with the new case; ``borrow`` takes
 19,456 cycles (11,752 before) and 4.6 s in a two-state build (2.4 s
 before). Only ``LANES`` = 2 was run, and of the twelve runs only ``borrow``
-in the two-state build. Sign-off's own bench and mutant checks ran on the
-bench without this case (run eco4-signoff).
+in the two-state build. The whole sign-off ran on the bench without this
+case (run eco4-signoff). ``.ci/run`` in a clean clone of commit ``de62e78``
+with HOME unset then passed all 7 steps in 728 s, and its sign-off
+mutant check, on the same draw of 30, left survivors 7, 8 and 93 only::
+
+   PASS  mutants      2 of 2 items passed, 496 s
+   7 passed, 0 failed

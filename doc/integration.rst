@@ -426,6 +426,9 @@ slack as read:
   counted a gate's inputs as switching together and shortened early delays
   by up to 20 ps; the model sessions now time the inputs one at a time, as
   sign-off's timer does (run views-05-pessimism).
+- The views of 1.4 come from the same scripts on the ECO 4 layout and have
+  not been read back, so whether the differences below stand on 1.4 is not
+  known. ECO 4 adds 19 cells, removes 8 and routes 65 nets again.
 - On 1.3 the read-back still fails, with 106 differences (93 pessimistic):
   capture's ``retire`` input setup reads 21.5 ps less than the block at SS,
   and no other clocked group more than 4.9 ps less.

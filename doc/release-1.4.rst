@@ -113,7 +113,7 @@ Verdict
 Version 1.4 passes sign-off in the main tree: run eco4-signoff (``make -j2
 signoff`` on commit ``f4e3e18``) passed 31 checks and failed only the
 record, for want of a row of expander_eco4 in runs/signoff.csv, and its
-``--record`` run on the same tree gave RECORD_VERDICT. The project's own
+``--record`` run on the same tree gave ``SIGNOFF PASS expander_eco4: 31 passed; not applicable: antenna, levels, record``. The project's own
 checks passed on its netlist and layout. No release run from a clean clone
 was made, so 1.4 is not released.
 

@@ -123,5 +123,15 @@ A bench case for it follows this run (see the README).
 Record
 ------
 
-A second run with ``--record`` on the same tree wrote the row of
-expander_eco4 (below).
+A second run, ``make -j2 signoff SIGNOFF_ARGS=--record`` on the same tree
+(a copy of the main tree at ``f4e3e18`` with the same build folder, so that
+later edits of the working tree could not reach it), 06:52 to 08:10, wrote
+the row of expander_eco4 to runs/signoff.csv with the same figures, and the
+project's checks passed again:
+
+.. code-block:: text
+
+   PASS  goals        8 of 8 items passed, 0 s
+   PASS  faults       21 of 21 items passed, 589 s
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS expander_eco4: 31 passed; not applicable: antenna, levels, record

@@ -79,3 +79,23 @@ expander_eco3,setup_slack_ns,0.007816
 expander_eco3,synth_cells,57485
 expander_eco3,timed_endpoints,112052
 expander_eco3,wire_length_um,559008
+expander_eco4,bench_cycles,2928
+expander_eco4,bench_cycles_per_launch,4
+expander_eco4,bench_groups_per_cycle,16
+expander_eco4,bench_lanes,2
+expander_eco4,bench_steady_end_ns,1615
+expander_eco4,bench_steady_start_ns,335
+expander_eco4,cell_area_um2,9406.46
+expander_eco4,core_area_um2,24361.4
+expander_eco4,die_area_um2,25756.4
+expander_eco4,excepted_endpoints,744
+expander_eco4,exceptions,37
+expander_eco4,groups_per_lane_cycle,8
+expander_eco4,hold_slack_ns,0.00772
+expander_eco4,max_delays_ns,20.25
+expander_eco4,period_ns,1.25
+expander_eco4,power_mw,54.2273
+expander_eco4,setup_slack_ns,0.007125
+expander_eco4,synth_cells,57383
+expander_eco4,timed_endpoints,112052
+expander_eco4,wire_length_um,559615

@@ -413,7 +413,9 @@ Resets
        launches accepted from then on (with enable 0, no further launch is
        accepted). Records in flight are not affected. A gate at the port
        holds ``apb_ready`` low while ``apb_rst_n`` is low, so no access
-       completes in the reset.
+       completes in the reset. The word of a write that ended less than 40
+       core cycles before the reset may still be taken before the reset
+       values, or never.
    * - TAP (``tap_trst_n``)
      - The TAP goes to Test-Logic-Reset with the IDCODE instruction, and the
        core wrapper is in functional mode while ``tap_trst_n`` is low and
@@ -518,9 +520,11 @@ clears it when it starts. ``RESET_STATUS[1]`` shows the hold.
 ``ERR_DISCARDED`` counts every notice, before any merge, from the one at the
 ``clk`` edge that sets the hold. The functional core takes that notice, but
 the reset at the next edge cuts its classification. A notice at an earlier
-edge is classified in full, an excess error included. The core reset that
-ends the hold clears ``ERR_DISCARDED`` with the other counters, and notices
-while the core is in reset are not counted (see Resets).
+edge is classified in full, an excess error included. A record that has not
+left the group-count pipeline (4 cycles after acceptance) when the hold is set
+is dropped without counting a descriptor or group-limit error. The core reset
+that ends the hold clears ``ERR_DISCARDED`` with the other counters, and
+notices while the core is in reset are not counted (see Resets).
 
 Every functional port bit of the launch, release, dispatch, retire and APB
 interfaces has a wrapper cell. In functional mode the cells are transparent.

@@ -8,8 +8,9 @@ figure names another source, it comes from the layout of version 1.1, which
 is the routed layout of 1.0 (run backend-03) with ECO 1 applied, and from
 the views, test files and checks rebuilt from it. The power and IR figures
 were not repeated on 1.1, and are marked below as figures of the 1.0 layout
-(backend-03). The clock arrivals and the read-back of the views are those of
-the 1.2 layout with sign-off's parasitics (run views-04-readback).
+(backend-03). The clock arrivals are those of the 1.2 layout with sign-off's
+parasitics (run views-04-readback); the read-back of the views is that of
+1.4 (run views-07-readback).
 
 Hand-off views
 --------------
@@ -387,8 +388,10 @@ FF.
 
 The views of 1.3 were built by the same scripts from the 1.2 layout first
 (runs views-04-readback and views-05-pessimism), then from the 1.3 layout
-(run views-06-readback). Against that tolerance they give, at the top's
-slack as read:
+(run views-06-readback). Those of 1.4 were read from the ECO 4 layout at a
+top that gives each engine its own reset, TAP control and scan control
+ports (run views-07-readback). Against that tolerance they give, at the
+top's slack as read:
 
 .. list-table:: Worst differences from flat sign-off outside the gaps, in ps
    :header-rows: 1
@@ -410,6 +413,11 @@ slack as read:
      - -21.5 (capture ``retire`` input setup at SS), -4.9 in every other
        mode
      - +1.8 (``rst_n`` to the outputs at SS), -12.4 (``apb_rst_n`` at SS)
+   * - 1.4 (views-07-readback, a port for each engine)
+     - +1.5 (``launch`` input setup at SS in shift and extest)
+     - -21.7 (capture ``retire`` input setup at SS), -4.8 in every other
+       mode
+     - +1.9 (``rst_n`` to the outputs at SS), -8.1 (``apb_rst_n`` at SS)
 
 - At the top, ``release_ready`` reads 34.6 ps of setup at SS against
   37.7 ps in the block, so a chip that times with the models keeps about
@@ -426,18 +434,21 @@ slack as read:
   counted a gate's inputs as switching together and shortened early delays
   by up to 20 ps; the model sessions now time the inputs one at a time, as
   sign-off's timer does (run views-05-pessimism).
-- The views of 1.4 come from the same scripts on the ECO 4 layout and have
-  not been read back, so whether the differences below stand on 1.4 is not
-  known. ECO 4 adds 19 cells, removes 8 and routes 65 nets again.
-- On 1.3 the read-back still fails, with 106 differences (93 pessimistic):
-  capture's ``retire`` input setup reads 21.5 ps less than the block at SS,
-  and no other clocked group more than 4.9 ps less.
-- The hold of ``tap_trst_n`` reads 3.0 ps kinder at SS in every mode,
-  because the read-back top drives both engines' TAP inputs from one port.
-  The bound from ``rst_n`` to the handshake outputs reads 1.8 ps kinder at
-  SS (9.6 ps against 7.8 ps), and a few test-mode groups 1.1 to 1.5 ps
-  kinder. These are beyond the tolerance and not traced. At FF, where hold
-  binds, no group is more than 0.7 ps kinder.
+- On 1.4 the read-back still fails, with 80 differences (68 pessimistic):
+  capture's ``retire`` input setup reads 21.7 ps less than the block at SS,
+  and no other clocked group more than 4.8 ps less.
+- Of the 12 kinder readings, the ``launch`` input setup (+1.1 ps at SS in
+  func and mbist, +1.5 ps in shift and extest) comes from the models'
+  folded setup check, which is 1.0 ps short of the block's path at the
+  top's slews. The bound from ``rst_n`` to the handshake outputs reads
+  1.9 ps kinder at SS because the top starts ``rst_n`` at the instance's pin
+  without the 2.5 ps of the driving cell that the block counts at its port;
+  the model's arc itself is 0.6 to 1.7 ps pessimistic. engine1's
+  ``launch_ready`` hold reads 1.4 ps kinder at SS because the top's own
+  register loads it. At FF, where hold binds, no group is more than 0.7 ps
+  kinder.
+- The 1.3 views read ``tap_trst_n`` hold 3.0 ps kinder at SS in every mode,
+  at a top that drove both engines' TAP inputs from one port.
 - ``scan_in`` in func and mbist is held by a crossing bound in the block and
   reads 34 to 58 ps apart at the top. Scan is off in these modes, and the
   group is listed as a gap.

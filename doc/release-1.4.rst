@@ -205,8 +205,9 @@ Open
 ----
 
 - The release run of 1.4 from a clean clone.
-- The views of 1.4 have not been read back at a top; the last read-back, of
-  the 1.3 views, failed as listed in the integration notes (Read-back).
+- The views of 1.4 fail the read-back at a top with 80 differences against
+  the tolerance of 1.0 ps, 12 of them kinder by up to 1.9 ps at SS (run
+  views-07-readback; integration notes, Read-back).
 - Mutant 27 (refcount_slots, a merged delta of 16 to 31 groups on slot 89)
   survives the bench of commit ``f4e3e18``; see the README for its case.
 - The IDCODE stays version 2; per-mode test models, ATPG, crosstalk delay

@@ -6,15 +6,20 @@ module expander_pair (
   reset_request,
   engine0_apb_clk,
   engine1_apb_clk,
-  apb_rst_n,
+  engine0_apb_rst_n,
+  engine1_apb_rst_n,
   engine0_tap_tck,
   engine1_tap_tck,
-  tap_trst_n,
-  tap_tms,
+  engine0_tap_trst_n,
+  engine1_tap_trst_n,
+  engine0_tap_tms,
+  engine1_tap_tms,
   tap_tdi,
   tap_tdo,
-  scan_en,
-  scan_mode,
+  engine0_scan_en,
+  engine1_scan_en,
+  engine0_scan_mode,
+  engine1_scan_mode,
   engine0_launch_data,
   engine0_launch_ready,
   engine0_launch_valid,
@@ -98,23 +103,29 @@ module expander_pair (
 );
 
   // Each clock has a source port for each engine and one for the top's own
-  // registers, so that every clock pin has the driver and load of the
-  // block's own clock port.
+  // registers, and each reset, TAP control and scan control input a port for
+  // each engine, so that every such pin has the driver and load of the
+  // block's own port. Only the TAP's data is chained.
   input engine0_clk;
   input engine1_clk;
   input top_clk;
   input reset_request;
   input engine0_apb_clk;
   input engine1_apb_clk;
-  input apb_rst_n;
+  input engine0_apb_rst_n;
+  input engine1_apb_rst_n;
   input engine0_tap_tck;
   input engine1_tap_tck;
-  input tap_trst_n;
-  input tap_tms;
+  input engine0_tap_trst_n;
+  input engine1_tap_trst_n;
+  input engine0_tap_tms;
+  input engine1_tap_tms;
   input tap_tdi;
   output tap_tdo;
-  input scan_en;
-  input scan_mode;
+  input engine0_scan_en;
+  input engine1_scan_en;
+  input engine0_scan_mode;
+  input engine1_scan_mode;
 
   input [127:0] engine0_launch_data;
   output engine0_launch_ready;
@@ -232,14 +243,14 @@ module expander_pair (
     .clk(engine0_clk),
     .rst_n(engine0_rst_n),
     .apb_clk(engine0_apb_clk),
-    .apb_rst_n(apb_rst_n),
+    .apb_rst_n(engine0_apb_rst_n),
     .tap_tck(engine0_tap_tck),
-    .tap_trst_n(tap_trst_n),
-    .tap_tms(tap_tms),
+    .tap_trst_n(engine0_tap_trst_n),
+    .tap_tms(engine0_tap_tms),
     .tap_tdi(tap_tdi),
     .tap_tdo(tap_link),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
+    .scan_en(engine0_scan_en),
+    .scan_mode(engine0_scan_mode),
     .launch_data(engine0_launch_data),
     .launch_ready(engine0_launch_ready),
     .launch_valid(engine0_launch_valid),
@@ -286,14 +297,14 @@ module expander_pair (
     .clk(engine1_clk),
     .rst_n(engine1_rst_n),
     .apb_clk(engine1_apb_clk),
-    .apb_rst_n(apb_rst_n),
+    .apb_rst_n(engine1_apb_rst_n),
     .tap_tck(engine1_tap_tck),
-    .tap_trst_n(tap_trst_n),
-    .tap_tms(tap_tms),
+    .tap_trst_n(engine1_tap_trst_n),
+    .tap_tms(engine1_tap_tms),
     .tap_tdi(tap_link),
     .tap_tdo(tap_tdo),
-    .scan_en(scan_en),
-    .scan_mode(scan_mode),
+    .scan_en(engine1_scan_en),
+    .scan_mode(engine1_scan_mode),
     .launch_data(engine1_launch_data),
     .launch_ready(engine1_launch_ready),
     .launch_valid(engine1_launch_valid),

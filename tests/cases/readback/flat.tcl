@@ -113,6 +113,9 @@ foreach derates {none sdc} {
         "core reset out" {
           set record [worst [list -from [get_ports rst_n] -to [all_outputs]] $check]
         }
+        "apb reset out" {
+          set record [worst [list -from [get_ports apb_rst_n] -to [all_outputs]] $check]
+        }
         default {
           if {$way eq "to"} {
             set record [worst_clocked [get_ports $names] $check]

@@ -1,7 +1,8 @@
 # PORT GROUPS
 # Name, whether the ports start or end the paths, and the block's ports.
-# The reset groups are split by where the path ends: at a register inside the
-# block or at a port.
+# The core reset groups are split by where the path ends: at a register inside
+# the block or at a port. "apb reset" holds every path from apb_rst_n, and
+# "apb reset out" those to the ports alone (the gate on apb_ready).
 set port_groups {
   "launch in"       from {launch_valid launch_data[*]}
   "launch out"      to   {launch_ready}
@@ -18,15 +19,13 @@ set port_groups {
   "scan out"        to   {scan_out[*]}
   "scan control"    from {scan_en scan_mode}
   "apb reset"       from {apb_rst_n}
+  "apb reset out"   from {apb_rst_n}
   "core reset in"   from {rst_n}
   "core reset out"  from {rst_n}
 }
 
 # Handshake outputs that rst_n forces low through the port gates.
 set reset_outputs {launch_ready release_valid dispatch*_valid}
-
-# Ports that both engines share at the top.
-set shared_ports {apb_rst_n tap_trst_n tap_tms tap_tdi tap_tdo scan_en scan_mode}
 
 # The figures of a path end, taken at once, because the timer may free its
 # path ends at the next search: slack in ps, start, end, and the kind of the

@@ -28,7 +28,6 @@ link_design expander_pair
 # engine's pin. The TAP is chained, so engine0 has the top's tap_tdi and
 # engine1 the top's tap_tdo.
 proc top_object {engine name} {
-  global shared_ports
   if {$name eq "rst_n"} {
     return [list pin u_$engine/rst_n]
   }
@@ -37,9 +36,6 @@ proc top_object {engine name} {
   }
   if {$name eq "tap_tdo"} {
     return [expr {$engine eq "engine1" ? [list port tap_tdo] : {}}]
-  }
-  if {$name in $shared_ports} {
-    return [expr {$engine eq "engine0" ? [list port $name] : {}}]
   }
   return [list port ${engine}_$name]
 }
@@ -102,6 +98,7 @@ set lines [split [read $source] \n]
 close $source
 
 set reset_budget 0
+set apb_reset_budget 0
 set derate_lines {}
 foreach line $lines {
   if {$line eq "" || [string match #* $line] || [string match current_design* $line]
@@ -124,6 +121,9 @@ foreach line $lines {
   }
   if {[string match set_input_delay* $line] && [regexp {get_ports \{[^\}]*\mrst_n\M} $line]} {
     set reset_budget 1
+  }
+  if {[string match set_input_delay* $line] && [regexp {get_ports \{[^\}]*\mapb_rst_n\M} $line]} {
+    set apb_reset_budget 1
   }
   if {![string match *get_ports* $line]} {
     eval $line
@@ -171,24 +171,32 @@ foreach derates {none delays checks} {
 
   # Paths to an engine's outputs start at its clock pins or at the top's
   # inputs. Paths from rst_n stand in the reset groups alone, and the reset
-  # register's are the top's own.
+  # register's are the top's own. As the block times only clocked paths in
+  # these groups, apb_rst_n starts them only where the mode gives it a
+  # budget; its bound to apb_ready otherwise stands in "apb reset out".
+  set inputs [all_inputs -no_clocks]
+  if {!$apb_reset_budget} {
+    set inputs [lmap port $inputs { expr {[string match *_apb_rst_n [get_full_name $port]] ? [continue] : $port} }]
+  }
   foreach {group way names} $port_groups {
     foreach engine {engine0 engine1} {
       set query [top_query $engine $names]
-      if {$query eq ""} continue
+      # engine1's tap_tdi is the chained link, timed in "tap link", so its
+      # "tap in" would lack the input that sets the block's worst.
+      if {$query eq "" || ($group eq "tap in" && $engine eq "engine1")} continue
       set objects [eval list $query]
       switch $group {
         "core reset in" {
           set arguments [list -from $objects -to [get_pins u_$engine/rst_n]]
         }
-        "core reset out" {
+        "core reset out" - "apb reset out" {
           set arguments [list -from $objects -to [get_ports -filter "direction == output" ${engine}_*]]
         }
         default {
           set arguments [list -$way $objects]
           if {$way eq "to"} {
             set starts [get_pins [list u_$engine/clk u_$engine/apb_clk u_$engine/tap_tck]]
-            lappend arguments -from [concat [all_inputs -no_clocks] $starts]
+            lappend arguments -from [concat $inputs $starts]
           }
         }
       }

@@ -543,7 +543,9 @@ def main():
         for key in open_points:
             for way in set(ways[key]):
                 counts[way] += 1
-        ranked = sorted(counts, key=lambda way: (-counts[way], cost(way)))
+        # The way itself breaks ties, since the sets above follow Python's
+        # string hashing, which changes from one run to the next.
+        ranked = sorted(counts, key=lambda way: (-counts[way], cost(way), way))
         taken = None
         for way in ranked:
             trial = dict(edits)
@@ -616,7 +618,7 @@ def main():
             found = search.mend(name, "D", expected(key), MASK, SEARCH_DEPTH)
             layout.values = flipped
             checked = sorted(set().union({key}, *(entry["endpoints"] for entry in readers)) & set(new_points))
-            for way in sorted({tuple(sorted(set(way))) for way in found}, key=cost):
+            for way in sorted({tuple(sorted(set(way))) for way in found}, key=lambda way: (cost(way), way)):
                 attempt = dict(trial)
                 attempt.update({(cell, cell_pin): net for cell, cell_pin, net in way})
                 points = endpoints(netlist, resimulate(layout, attempt), args.skip_ports)

@@ -69,6 +69,7 @@ include tools/tools.mk
 -include tests/faults.mk
 -include tests/trunk_spacing.mk
 -include tests/svf.mk
+-include tests/proofs.mk
 -include eco/eco1.mk
 -include eco/eco2.mk
 -include eco/eco3.mk

@@ -137,7 +137,7 @@ signoff: $(MACRO_LIBS) eco4-sources $(ECO4_SYNTH_NETLIST) $(ECO4_FROZEN_TABLE) e
 # failing case), equivalence of the placed netlist, and the constraints of
 # every mode of 1.4 on its synthesized netlist. Each step runs even when an
 # earlier one fails, and the last line counts them.
-CI_STEPS := ci-model ci-signoff place check-floorplan check-floorplan-bad eq-placed ci-early
+CI_STEPS := ci-model ci-signoff proofs proofs-bad place check-floorplan check-floorplan-bad eq-placed ci-early
 CI_SIGNOFF_CHECKS := lock,design,bench,mutants,coverage
 
 .PHONY: ci ci-model ci-signoff ci-early

@@ -232,24 +232,26 @@ gives the finding, the change made for it and the run that shows it.
        as 1; the store and the banks never use that bit, so traffic is
        unchanged. ``errors`` ends with BIST on a bad store and ``tap`` with
        BIST on a bad bank 3, and both check the fail bits through the TAP and
-       APB. 7, 8 and 93 change no output under any input, and are argued.
-       7: the lanes take the packet stream in order, so whenever lane 0
-       stays in record head+1 as the head retires, the other lane holds or
-       enters head+1 and keeps its entry; an unbounded proof that the
-       generator's ``retire_next`` is the same with and without the mutant
-       passed at 2 and 4 lanes. 8: the carry is read only for y below the
-       lane count, rows with a zero size never enter the queue, and for
-       y = 1 setup gives the carry as 1 for every x and z (a SAT proof, which
-       fails for y = 2 as it should). 93: the plan's borrow bound (88 cycles
-       against 127) now holds in any service order, so the order is not seen
-       at the ports and the interface leaves it free.
+       APB. 7, 8 and 93 change no output under any input. 7 and 8 are
+       proved, 93 is argued. 7: the state in which lane 0's compare on head
+       and on head+1 would differ is never reached from reset, at 2, 3 and
+       4 lanes. 8: the carry is read only for y below the lane count, rows
+       with a zero size never enter the queue, and for y = 1 setup gives the
+       carry as 1 for every x and z, so the mutant is equivalent at 2 lanes
+       only (at 4 lanes a 28 x 2 x 1 grid skips a row). 93: the plan's
+       borrow bound (88 cycles against 127) now holds in any service order,
+       so the order is not seen at the ports and the interface leaves it
+       free.
      - ``errors`` and ``tap`` with ``+macro_fault`` (mutants 18 and 106),
        ``borrow`` (all 64 slots of bank 3 ask within 16 cycles while the
        intake writes the bank), the model's borrow-bank tests, and ``large``
        and ``random`` for the grid shapes of 7 and 8 (x = 8 to 20 with
-       y = 1, z = 40). Mutants: 28 of 30 and 19 of 20. The proofs for 7 and
-       8 were run once on modified copies of the generator and are not kept
-       in the project.
+       y = 1, z = 40). Mutants: 28 of 30 and 19 of 20. ``make proofs``
+       proves 7 and 8 unbounded, through reset, at every output of the index
+       generator and every register's next value; mutant 8's proof assumes
+       that the intake flags rows with a zero size, which is not proved
+       through the store. ``make proofs-bad`` fails on four non-equivalent
+       variants.
    * - H2
      - medium
      - Sign-off's faults check had nothing to judge. The project's own checks

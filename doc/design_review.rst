@@ -238,7 +238,8 @@ gives the finding, the change made for it and the run that shows it.
        4 lanes. 8: the carry is read only for y below the lane count, rows
        with a zero size never enter the queue, and for y = 1 setup gives the
        carry as 1 for every x and z, so the mutant is equivalent at 2 lanes
-       only (at 4 lanes a 28 x 2 x 1 grid skips a row). 93: the plan's
+       only (at 4 lanes a 28 x 2 x 1 grid skips a row, and 7 of the
+       bench's 12 runs fail, run mutants-01). 93: the plan's
        borrow bound (88 cycles against 127) now holds in any service order,
        so the order is not seen at the ports and the interface leaves it
        free.

@@ -1,0 +1,44 @@
+release-1.4: release sign-off of 1.4 from a clean clone
+========================================================
+
+First run, on 4ea2154
+---------------------
+
+Commit ``4ea2154`` was cloned into an empty folder under /var/cache, with
+its build folder linked to an empty directory, and ``make -j3 signoff
+SIGNOFF_ARGS=--release`` ran there (139 minutes, 09:08 to 11:27, flow steps
+at 8 threads, beside the read-back of run views-07-readback). The build:
+
+- rebuilt 1.0 and found its DEF and netlist equal to the 1.0 release notes
+  (``sha256sum -c eco/start.sha256``: both OK), then applied ECO 1, ECO 2
+  and ECO 3, each start check OK against the 1.1, 1.2 and 1.3 checksums;
+- applied ECO 4: ``eco4: 19 cells added, 8 removed, 0 resized, 0 moved, 56
+  nets to route again`` and ``eco_splice: 56 of 72417 nets take the routed
+  wiring``;
+- wrote the views and the tester's files, which sign-off's rebuilt check
+  found equal to the committed ones (40 of 40).
+
+.. code-block:: text
+
+   SIGNOFF PASS expander_eco4: 31 passed; not applicable: lock, antenna, levels
+
+Sign-off read ``lock`` as not applicable, because the clone's folder had no
+locked limits beside it; ``signoff lock`` in the clone with them linked
+then gave ``LOCK PASS``. Setup +7.1 ps (func at SS), hold +7.7 ps (capture
+and extest at FF), 19 cells added and 8 removed, 64 nets rerouted, IR drop
+1.56 %, 54.23 mW, and 21 of 21 faults caught. The project's own checks
+passed and each bad case failed as expected.
+
+The layout was not that of the main tree's run eco4-signoff. The DEF
+(``8f43c147...`` against ``777ed687...``), the views' netlist and SPEF and
+the timing models differed, while the 1.3 database and the synthesized
+netlist of 1.4 were equal. The cause was the rewiring of ECO 4. Its three
+pin moves (``notice_excess`` onto the core reset) each choose between
+``net13254`` and ``net13255``, two members of one buffer tree at equal
+distance, and the patch finder broke that tie in the order of a Python set,
+which follows the string hashing of each run. The main tree's build put one
+move on ``net13255``, this build two. Commit ``cbe278a`` breaks such ties
+by the way itself; under three hash seeds the finder then puts all three on
+``net13254``, and ECO 2's and ECO 3's patches stay byte for byte as before
+(checked under two seeds each). This run's layout is therefore not the
+one that make builds, and its checksums are not those of the release.

@@ -415,7 +415,7 @@ top's slack as read:
      - +1.8 (``rst_n`` to the outputs at SS), -12.4 (``apb_rst_n`` at SS)
    * - 1.4 (views-07-readback, a port for each engine)
      - +1.5 (``launch`` input setup at SS in shift and extest)
-     - -21.7 (capture ``retire`` input setup at SS), -4.8 in every other
+     - -21.6 (capture ``retire`` input setup at SS), -4.8 in every other
        mode
      - +1.9 (``rst_n`` to the outputs at SS), -8.1 (``apb_rst_n`` at SS)
 
@@ -434,18 +434,17 @@ top's slack as read:
   counted a gate's inputs as switching together and shortened early delays
   by up to 20 ps; the model sessions now time the inputs one at a time, as
   sign-off's timer does (run views-05-pessimism).
-- On 1.4 the read-back still fails, with 80 differences (68 pessimistic):
-  capture's ``retire`` input setup reads 21.7 ps less than the block at SS,
+- On 1.4 the read-back still fails, with 80 differences (70 pessimistic):
+  capture's ``retire`` input setup reads 21.6 ps less than the block at SS,
   and no other clocked group more than 4.8 ps less.
-- Of the 12 kinder readings, the ``launch`` input setup (+1.1 ps at SS in
-  func and mbist, +1.5 ps in shift and extest) comes from the models'
-  folded setup check, which is 1.0 ps short of the block's path at the
-  top's slews. The bound from ``rst_n`` to the handshake outputs reads
+- Of the 10 kinder readings, the ``launch`` input setup (+1.5 ps at SS in
+  shift and extest) comes from the models' folded setup check, which was
+  1.0 ps short of the block's path at the top's slews where it was traced. The bound from ``rst_n`` to the handshake outputs reads
   1.9 ps kinder at SS because the top starts ``rst_n`` at the instance's pin
   without the 2.5 ps of the driving cell that the block counts at its port;
   the model's arc itself is 0.6 to 1.7 ps pessimistic. engine1's
-  ``launch_ready`` hold reads 1.4 ps kinder at SS because the top's own
-  register loads it. At FF, where hold binds, no group is more than 0.7 ps
+  ``launch_ready`` hold reads 1.1 to 1.5 ps kinder at SS because the top's
+  own register loads it. At FF, where hold binds, no group is more than 0.7 ps
   kinder.
 - The 1.3 views read ``tap_trst_n`` hold 3.0 ps kinder at SS in every mode,
   at a top that drove both engines' TAP inputs from one port.

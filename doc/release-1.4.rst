@@ -206,7 +206,7 @@ Open
 
 - The release run of 1.4 from a clean clone.
 - The views of 1.4 fail the read-back at a top with 80 differences against
-  the tolerance of 1.0 ps, 12 of them kinder by up to 1.9 ps at SS (run
+  the tolerance of 1.0 ps, 10 of them kinder by up to 1.9 ps at SS (run
   views-07-readback; integration notes, Read-back).
 - Mutant 27 (refcount_slots, a merged delta of 16 to 31 groups on slot 89)
   survives the bench of commit ``f4e3e18``; see the README for its case.

@@ -42,3 +42,36 @@ by the way itself; under three hash seeds the finder then puts all three on
 ``net13254``, and ECO 2's and ECO 3's patches stay byte for byte as before
 (checked under two seeds each). This run's layout is therefore not the
 one that make builds, and its checksums are not those of the release.
+
+Second run, on cbe278a
+----------------------
+
+Commit ``cbe278a`` was cloned beside the main tree, with its build folder
+linked to an empty directory under /var/cache, and ``make -j3 signoff
+SIGNOFF_ARGS=--release`` ran there (126 minutes, 11:41 to 13:47, beside the
+mutant proofs and a CI run). The build matched the 1.0 to 1.3 checksums at
+each start check, the patch finder put the three pins of ECO 4 on
+``net13254`` (``eco_rewire: 9 endpoints changed, 3 pins rewired``), and
+ECO 4 again added 19 cells, removed 8 and routed 56 nets. The lock was
+compared (``PASS lock 3 of 3``), and every check passed but one:
+
+.. code-block:: text
+
+   FAIL  rebuilt      15 of 40 committed hand-off files differ
+   SIGNOFF FAIL expander_eco4 (not signed off): 31 passed; failed: rebuilt; not applicable: antenna, levels
+
+The committed hand-off files were those of the main tree's layout. The
+budgets in the slow SDCs and the clock table moved by 0.1 ps, because the
+register at the mean arrival of the core clock is now
+``u_slots.g_slot[30].low[7]`` (``low[8]`` before), and a few timing model
+entries moved within their rounding. The project's own checks, run by the
+same make call after sign-off, all passed with each bad case failing as
+expected (VT MIX PASS 8.3 %, SCAN SHIFT PASS 24 chains, RESET UNKNOWN PASS
+on RTL and netlist, EXTEST PASS, the five SVF files, TRUNK SPACING PASS with
+21.8 um of taper).
+
+Commit ``05dc1af`` copies the built views and tester's files into handoff/.
+The clone was moved to that commit, which changes nothing else that
+sign-off or the build reads, and the sign-off command alone ran again on
+the same build with the release bars (``signoff run
+signoff/expander_eco4.toml -j 4 --release``).

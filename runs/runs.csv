@@ -40,5 +40,5 @@ eco3-signoff,whole sign-off of 1.3 (make signoff on 29966fe: 31 passed, record m
 eco4-bench,bench cases for D1 to D4 (each fails on the RTL of 1.3 and passes on 1.4 at LANES 2 and 4; all twelve runs pass on 1.4),,,,,,,
 eco4-layout,functional ECO 4 on the layout of 1.3 (3 pins moved and 17 cells copied; 19 added and 8 removed; 57 nets routed in one pass; no routed repair; trunk spacing 0 um),-5.5,-5.5,7.1,0,0,,
 eco4-signoff,whole sign-off of 1.4 (make signoff on f4e3e18: 31 passed, record missing; then --record: SIGNOFF PASS; own checks pass),7.1,0.0,7.7,0,0,9406.5,69155
-views-07-readback,read-back of the 1.4 views at a top with a port for each engine (80 differences against 1.0 ps; 12 kinder; first read with the top of 1.3: 142),,,,,,,
+views-07-readback,read-back of the 1.4 views at a top with a port for each engine (80 differences against 1.0 ps; 12 kinder on the main-tree views and 10 on the released ones; first read with the top of 1.3: 142),,,,,,,
 mutants-01,proofs of mutants 7 and 8 (5 cases proved unbounded; 4 bad cases fail with a trace; mutant 8 caught by 7 of 12 bench runs at LANES 4),,,,,,,

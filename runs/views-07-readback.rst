@@ -121,3 +121,22 @@ Not run
 -------
 
 The 1.3 views were not read again with the changed top.
+
+The released views
+------------------
+
+The views above are those of the main tree's layout, which the patch
+finder's tie-break has since replaced (run release-1.4). The views of the
+release build (``views/expander.v`` ``3d4a82a3...``, ``expander.spef``
+``6b2215f0...``) were read back in the release clone with the same top and
+tolerance:
+
+.. code-block:: text
+
+   READBACK FAIL: 80 differences
+
+Of these, 10 are kinder: ``launch`` input setup by 1.5 ps at SS in shift
+and extest (4; func and mbist now read within 1.0 ps), the bound from
+``rst_n`` to the handshake outputs by 1.9 ps at SS (2), and engine1's
+``launch_ready`` hold by 1.1 to 1.5 ps at SS (4). The most pessimistic
+group is again capture's ``retire`` input setup, -21.6 ps at SS.

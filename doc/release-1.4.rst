@@ -110,17 +110,20 @@ from checkouts of commits ``11c2c56``, ``dea0284``, ``54c5bd8`` and
 Verdict
 -------
 
-Version 1.4 passes sign-off in the main tree: run eco4-signoff (``make -j2
-signoff`` on commit ``f4e3e18``) passed 31 checks and failed only the
-record, for want of a row of expander_eco4 in runs/signoff.csv, and its
-``--record`` run on the same tree gave ``SIGNOFF PASS expander_eco4: 31 passed; not applicable: antenna, levels, record``. The project's own
-checks passed on its netlist and layout. No release run from a clean clone
-was made, so 1.4 is not released.
+Version 1.4 is released. The release run (run release-1.4) cloned commit
+``cbe278a`` beside the main tree into an empty build folder, rebuilt 1.0 to
+1.3 with every start check matching, applied ECO 4 and passed every check
+but the rebuilt check of the committed hand-off files, which were those of
+an earlier build of the main tree. With those files renewed from the
+release build (commit ``05dc1af``), the sign-off command on the same build
+gave ``SIGNOFF PASS expander_eco4: 32 passed; not applicable: antenna,
+levels`` with the release bars and the lock compared. The project's own
+checks passed on its netlist and layout.
 
 Targets
 -------
 
-From run eco4-signoff; the figure of 1.3 is in brackets. Paths through the
+From run release-1.4; the figure of 1.3 is in brackets. Paths through the
 SRAMs and their power rest on typical-only views and are estimates.
 
 .. list-table::
@@ -156,7 +159,7 @@ SRAMs and their power rest on typical-only views and are estimates.
    * - ECO size
      - at most 37 cells added, 8 removed, none resized or moved, 151 nets
        rerouted
-     - 19, 8, 0, 0 and 65 nets
+     - 19, 8, 0, 0 and 64 nets
    * - clock trunk spacing (own check)
      - 0 µm inside the rule spacing, taper at most 1.0's 22.0 µm
      - 0 µm, 21.8 µm (same)
@@ -165,8 +168,7 @@ SRAMs and their power rest on typical-only views and are estimates.
      - clean, 20 of 20 (15 of 15)
    * - mutants, coverage
      - 26 of 30 and 14 of 20; 90 %
-     - 27 of 30 and 19 of 20; 99.6 % lines, 95.8 % branches (28 of 30 and
-       19 of 20; same)
+     - 28 of 30 and 19 of 20; 99.6 % lines, 95.8 % branches (same)
 
 Power at SS on the workload run is 54.23 mW (same).
 
@@ -181,7 +183,7 @@ mode for a top that reads the netlist, the clock table, the scan chains and
 boundary register, the SVF files with the reset pattern, the BIST timing
 and the test-mode clock sweep.
 
-Built by make and not committed, with their SHA-256 from run eco4-signoff:
+Built by make and not committed, with their SHA-256 from run release-1.4:
 
 .. list-table::
    :header-rows: 1
@@ -189,14 +191,14 @@ Built by make and not committed, with their SHA-256 from run eco4-signoff:
    * - file
      - SHA-256
    * - netlist, build/flow/views/expander.v (8,711,435 bytes)
-     - ``1729e1ba6c35443993bfaf1d34a04bbedb8a07ff1cea48407169683b7ce2fb20``
-   * - parasitics, build/flow/views/expander.spef (139,552,642 bytes,
+     - ``3d4a82a37603811dd4163774ac21b390f4983c06942b2420176563966a1246e9``
+   * - parasitics, build/flow/views/expander.spef (139,552,739 bytes,
        sign-off's extraction)
-     - ``4f0471161777304be6727ae155fcd5057bc306bc98c3f657939ab7b4aebed9d4``
-   * - layout, build/flow/signoff.def (113,485,544 bytes)
-     - ``777ed6876b9b22dec8d23b6fc5c91a09fa5887a5a36250b2f9add3400a924730``
-   * - GDS, build/flow/signoff.gds (123,576,308 bytes)
-     - ``e81d52b2a8b21e83cbd3c8c2695cc7001e11aef12324c20db0f991f2fb00f21b``
+     - ``6b2215f04d9d650c1d154093a3c1437326591c771f0bb3268dbd554af77665d8``
+   * - layout, build/flow/signoff.def (113,486,160 bytes)
+     - ``26d82a1856fe55e4e9a836990c1630d4a0163df0361b0545df6f86032d464605``
+   * - GDS, build/flow/signoff.gds (123,577,182 bytes)
+     - ``c5d2e322db80ff6140742836946cea894893589735334c823fefbdfb5e09b68e``
 
 The GDS carries the time of its writing in its header, so its checksum
 changes from one build to the next while its shapes do not.
@@ -204,11 +206,8 @@ changes from one build to the next while its shapes do not.
 Open
 ----
 
-- The release run of 1.4 from a clean clone.
 - The views of 1.4 fail the read-back at a top with 80 differences against
   the tolerance of 1.0 ps, 10 of them kinder by up to 1.9 ps at SS (run
   views-07-readback; integration notes, Read-back).
-- Mutant 27 (refcount_slots, a merged delta of 16 to 31 groups on slot 89)
-  survives the bench of commit ``f4e3e18``; see the README for its case.
 - The IDCODE stays version 2; per-mode test models, ATPG, crosstalk delay
   and the SRAMs' own corners are open as at 1.3.

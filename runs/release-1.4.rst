@@ -75,3 +75,41 @@ The clone was moved to that commit, which changes nothing else that
 sign-off or the build reads, and the sign-off command alone ran again on
 the same build with the release bars (``signoff run
 signoff/expander_eco4.toml -j 4 --release``).
+
+.. code-block:: text
+
+   signoff 1.6d: expander_eco4 (block, asap7)
+   PASS  lock         3 of 3 items passed
+   PASS  rebuilt      40 of 40 items passed
+   N/A   antenna      the kit has no antenna rules
+   PASS  slack        120 of 120 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  faults       21 of 21 items passed
+   PASS  record       22 of 22 items passed
+   ...
+   SIGNOFF PASS expander_eco4: 32 passed; not applicable: antenna, levels
+
+(61 minutes, 13:50 to 14:51.) Setup +7.1 ps (``rst_n`` to ``launch_ready``
+in func and mbist at SS), hold +7.7 ps (capture and extest at FF), 19 cells
+added, 8 removed, none resized or moved, 64 nets rerouted, IR drop 1.56 %,
+54.23 mW, mutants 28 of 30 and 19 of 20, 99.6 % of lines and 95.8 % of
+branches. The record check compared these with the row of run eco4-signoff
+in runs/signoff.csv. The release build's files:
+
+.. list-table::
+   :header-rows: 1
+
+   * - file
+     - SHA-256
+   * - build/flow/signoff.def
+     - ``26d82a1856fe55e4e9a836990c1630d4a0163df0361b0545df6f86032d464605``
+   * - build/flow/signoff.gds
+     - ``c5d2e322db80ff6140742836946cea894893589735334c823fefbdfb5e09b68e``
+   * - build/flow/views/expander.v
+     - ``3d4a82a37603811dd4163774ac21b390f4983c06942b2420176563966a1246e9``
+   * - build/flow/views/expander.spef
+     - ``6b2215f04d9d650c1d154093a3c1437326591c771f0bb3268dbd554af77665d8``
+
+Not run: a third whole ``make signoff --release`` on ``05dc1af`` from an
+empty folder. The project's checks of that verdict are those of the make
+call on ``cbe278a``, whose netlist and layout the sign-off read.

@@ -42,3 +42,4 @@ eco4-layout,functional ECO 4 on the layout of 1.3 (3 pins moved and 17 cells cop
 eco4-signoff,whole sign-off of 1.4 (make signoff on f4e3e18: 31 passed, record missing; then --record: SIGNOFF PASS; own checks pass),7.1,0.0,7.7,0,0,9406.5,69155
 views-07-readback,read-back of the 1.4 views at a top with a port for each engine (80 differences against 1.0 ps; 12 kinder on the main-tree views and 10 on the released ones; first read with the top of 1.3: 142),,,,,,,
 mutants-01,proofs of mutants 7 and 8 (5 cases proved unbounded; 4 bad cases fail with a trace; mutant 8 caught by 7 of 12 bench runs at LANES 4),,,,,,,
+release-1.4,release sign-off of 1.4 from a clean clone (make signoff --release on cbe278a: all but rebuilt; hand-off renewed in 05dc1af; signoff --release on the same build: SIGNOFF PASS 32 passed; own checks pass),7.1,0.0,7.7,0,0,9406.5,69155
